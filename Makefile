@@ -82,9 +82,10 @@ $(NODE_STAMPS)/floorplan: $(NODE_SYNTH) FORCE
 $(NODE_FLOORPLAN): $(NODE_STAMPS)/floorplan
 	$(NODE_ORFS) do-floorplan
 
-# Global placement, pins and scan chains
+# Global placement, output register region, pins and scan chains
 $(NODE_STAMPS)/gp: $(NODE_FLOORPLAN) FORCE
-	$(call stamp,$^ $(NODE_CONFIG) flow/prec_node/pins.tcl flow/scripts/scan_stitch.tcl,$(NODE_SETTINGS))
+	$(call stamp,$^ $(NODE_CONFIG) flow/prec_node/regions.tcl flow/prec_node/pins.tcl \
+	  flow/scripts/scan_stitch.tcl,$(NODE_SETTINGS))
 
 $(NODE_GP): $(NODE_STAMPS)/gp
 	$(NODE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -164,6 +165,12 @@ $(NODE_VIEWS)/prec_node_slow.lib: $(NODE_STAMPS)/views
 	$(NODE_VIEWS_RUN) CORNER=BC VIEW_CORNER=fast VIEW_LEF=0 RUN_LOG_NAME_STEM=views_fast run
 	@for view in prec_node.lef prec_node_slow.lib prec_node_typical.lib prec_node_fast.lib; do \
 	  test -s $(NODE_VIEWS)/$$view || { echo "$(NODE_VIEWS)/$$view was not written"; exit 1; }; done
+
+# Picture of the routed node's metal for the run records
+.PHONY: node-image
+node-image: $(NODE_FINAL)
+	klayout -zz -rd gds=$(NODE_FINAL) -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  -rd png=runs/prec_node_routed.png -r scripts/layout_image.py
 
 # ---------------------------------------------------------------------
 # Node clock report

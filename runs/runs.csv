@@ -3,3 +3,7 @@ node-place-1,2026-12-23,prec_node,detailed placement,0.0,0.0,,,,5216.9,6e57ddb,0
 cluster-place-1,2026-12-23,prec_cluster,detailed placement,-136.5,-7808.5,,,,,9aacfb9,002_cluster_placement.rst
 cluster-place-2,2026-12-23,prec_cluster,detailed placement,-62.6,-8989,,0 (trial global route),,,d32c79c,002_cluster_placement.rst
 cluster-place-3,2026-12-23,prec_cluster,detailed placement,-686.6,-647336.3,,,,,7645bfe,002_cluster_placement.rst
+node-cts-1,2026-12-23,prec_node,clock tree,19.8,0.0,13.8,,,11810,13492d1,003_node_clock_tree.rst
+node-grt-1,2026-12-23,prec_node,global route,18.7,0.0,,0,,12191,13492d1,004_node_scan_enable.rst
+node-grt-2,2026-12-23,prec_node,global route,19.7,0.0,15.0,0,,12430,55eb589,005_node_gate_copies.rst
+node-route-1,2026-12-23,prec_node,final (sign-off timing group),-8.4,-14.2,5.3,0,0,12430,55eb589,006_node_first_route.rst

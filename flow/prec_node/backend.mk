@@ -19,23 +19,33 @@ export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
 # get a copy for each group of their registers within that span.
 export CLOCK_GATE_SPAN        = 50
 
+# SRAMs come off the tree before it is built and are hung on it after.
+export HUNG_MACROS            = fake*
+
 # Repair runs in the hook, after the SRAMs are on the tree and the port
 # budgets count from the built tree's mean arrival.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/scripts/clock_repair.tcl
 export FUNC_SDC_FILE          = constraints/prec_node_func.sdc
+
+# Margins over sign-off: its setup slack came out 24 ps below the flow's
+# on the output paths, and the ECO revision adds 5 ps of hold uncertainty.
+export SETUP_SLACK_MARGIN     = 30
 export HOLD_SLACK_MARGIN      = 15
 
 # SRAM clock buffers: aim 20 ps ahead of the registers' mean arrival at
 # the slow corner, allowing 25 ps for the buffer stage, and tap a tree pin
-# within 40 um of the clock pin.
+# within 40 um of the clock pin, a micron counting as 1 ps.
 export SRAM_CLOCK_ADVANCE     = 20
 export SRAM_CLOCK_STAGE       = 25
 export SRAM_CLOCK_REACH       = 40
+export SRAM_CLOCK_WIRE        = 1.0
 
-# Clock nets whose load pin slew passes 60 ps at the slow corner are split
-# into groups at most 40 um across, width plus height, in one pass.
-export CLOCK_LEAF_SLEW        = 60
+# Leaf nets whose clock pin slew passes 45 ps at the slow corner, as the
+# placement estimates it, are split into groups at most 40 um across,
+# width plus height, in one pass. Routed round the SRAMs, a leaf estimated
+# under 56 ps read 84 ps at TT after extraction.
+export CLOCK_LEAF_SLEW        = 45
 export CLOCK_LEAF_SPAN        = 40
 export CLOCK_SPLIT_PASSES     = 1
 

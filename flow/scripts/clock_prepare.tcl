@@ -11,8 +11,10 @@ set_wire_rc -clock -layer M5
 # ---------------------------------------------------------------------
 
 # The tree builder puts macros on a tree of their own and balances it only
-# coarsely against the registers. Every macro pin on a clock source net is
+# coarsely against the registers. Every SRAM pin on a clock source net is
 # therefore disconnected here and hung on the register tree afterwards.
+# Hardened partitions stay on the tree, which balances them by the
+# insertion delay that their Liberty gives.
 set block [ord::get_db_block]
 set clock_nets {}
 foreach clock [all_clocks] {
@@ -26,7 +28,8 @@ foreach clock [all_clocks] {
 
 set ::macro_clock_pins {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
+  set master [$inst getMaster]
+  if {![$master isBlock] || ![string match $::env(HUNG_MACROS) [$master getName]]} continue
   foreach term [$inst getITerms] {
     set net [$term getNet]
     if {$net eq "NULL" || [$net getName] ni $clock_nets} continue
@@ -46,7 +49,8 @@ utl::info FLW 831 "[llength $::macro_clock_pins] macro clock pins taken off the 
 # leaves long leaf nets. The registers of such a gate are halved along the
 # longer side until each group spans at most CLOCK_GATE_SPAN, and every
 # group but the first gets a copy of the gate at its middle, on the same
-# clock, enable and test enable.
+# clock, enable and test enable. The copy and its net must not share a
+# name, or a SPEF node of the net reads as a pin of the copy.
 proc gate_groups {sinks span} {
   set xs [lmap sink $sinks { lindex $sink 1 }]
   set ys [lmap sink $sinks { lindex $sink 2 }]
@@ -86,7 +90,7 @@ foreach inst [$block getInsts] {
     foreach pin {CLK ENA SE} {
       [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
     }
-    set branch [odb::dbNet_create $block clock_gate_copy_$copies]
+    set branch [odb::dbNet_create $block gated_clock_copy_$copies]
     [$copy findITerm GCLK] connect $branch
     foreach sink $group {
       set term [lindex $sink 0]

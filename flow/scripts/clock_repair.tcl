@@ -180,11 +180,14 @@ set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 # buffer stages, lands closest to the registers' mean less
 # SRAM_CLOCK_ADVANCE. A slightly early SRAM clock eases hold at its
 # inputs, which need 50 ps, and costs setup only on register to SRAM
-# paths, which are short.
+# paths, which are short. Each micron to the tap counts SRAM_CLOCK_WIRE
+# ps against it, because the routed branch runs round the macros: a tap
+# 38 um away arrived 36 ps later after routing than estimated.
 set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
 set stage_delay   $::env(SRAM_CLOCK_STAGE)
 set target        [expr {$mean - $::env(SRAM_CLOCK_ADVANCE)}]
 set reach         $::env(SRAM_CLOCK_REACH)
+set wire_cost     $::env(SRAM_CLOCK_WIRE)
 
 set by_instance {}
 foreach pin $::macro_clock_pins {
@@ -207,7 +210,7 @@ dict for {instance_name pin_names} $by_instance {
       set away [distance $x $y $px $py]
       if {$away > $reach} continue
       foreach stages {1 2 3} {
-        set error [expr {abs($arrival + $stages * $stage_delay - $target)}]
+        set error [expr {abs($arrival + $stages * $stage_delay - $target) + $wire_cost * $away}]
         if {$best eq "" || $error < [lindex $best 0]} {
           set best [list $error $name $arrival $away $stages]
         }
