@@ -39,6 +39,12 @@ set_case_analysis 0 [get_ports scan_mode]
 if {![info exists ::env(SCAN_PINS_FREE)]} {
     # Scan shift off
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # Free in the flow, scan_en reaches 7,000 pins through a dozen buffer
+    # levels and misses the 470 ps port budget by 200 ps. Its setup is
+    # judged in the shift mode at 100 MHz, so the flow drops it here and
+    # keeps its hold.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # ---------------------------------------------------------------------

@@ -205,7 +205,8 @@ The AXI4-Lite slave and its registers are on ``clk_axi``. The core reads the
 registers directly, because both clocks come from one tree and every path
 between them is timed. The channel-load distributor takes ``chl_node`` to
 select a node, and every cluster port has its register in the top close to
-its pins.
+its pins. Node 3 stands a die's height from the channel-load pins, so its
+rows pass a second two-entry slice beside it, which an abort empties.
 
 4. Round Trip
 =============
@@ -262,6 +263,8 @@ holds both at 1 and runs ``clk`` at 100 MHz. Scan is full and muxed-D
 (SDFHx1, whose only output is QN, so chains invert). Each level has eight
 chains. At the cluster, chain k runs through the top's segment k and then
 nodes 0 to 3, with a lockup latch at the end of each partition's segment.
+A plain register in the top then drives each ``scan_out`` pin, so that the
+half period after node 3's latch covers the wire to the pins.
 Clock gates (ICGx1) have their test enable on ``scan_en``, except the
 divider's, whose test enable is ``scan_mode``.
 

@@ -16,7 +16,9 @@ module prec_channel_distributor (
     output logic [3:0]   node_valid,
     input  logic [3:0]   node_ready,
     output logic [9:0]   node_addr,
-    output logic [127:0] node_data
+    output logic [127:0] node_data,
+    output logic [9:0]   node3_addr,
+    output logic [127:0] node3_data
 );
 
     logic         row_valid;
@@ -42,14 +44,40 @@ module prec_channel_distributor (
     // Node select
     // Rows wait in the port register during an abort and are delivered
     // after it, because the nodes' abort command clears their load register.
+    logic [3:0] select;
+    logic       node3_in_ready;
+
     always_comb begin
         for (int node = 0; node < 4; node++) begin
-            node_valid[node] = row_valid & ~hold & (row[139:138] == node[1:0]);
+            select[node] = row_valid & ~hold & (row[139:138] == node[1:0]);
         end
     end
 
-    assign row_ready = node_ready[row[139:138]] & ~hold;
-    assign node_addr = row[137:128];
-    assign node_data = row[127:0];
+    assign node_valid[2:0] = select[2:0];
+    assign row_ready       = ((row[139:138] == 2'd3) ? node3_in_ready : node_ready[row[139:138]]) & ~hold;
+    assign node_addr       = row[137:128];
+    assign node_data       = row[127:0];
+
+    // Node 3 branch
+    // Node 3 lies across the west leg, a die's height from the port
+    // register, so its branch has a slice of its own with a registered
+    // ready, which stands near the node. A row in this slice when an abort
+    // starts is discarded, as the interface allows for a row in flight.
+    prec_port_slice #(
+        .WIDTH       (138),
+        .PORT_INPUT  (1'b0),
+        .PORT_OUTPUT (1'b0)
+    ) u_node3_slice (
+        .clk           (clk),
+        .reset_in_n    (reset_in_n),
+        .flush         (hold),
+        .accept_enable (1'b1),
+        .in_valid      (select[3]),
+        .in_ready      (node3_in_ready),
+        .in_data       (row[137:0]),
+        .out_valid     (node_valid[3]),
+        .out_ready     (node_ready[3]),
+        .out_data      ({node3_addr, node3_data})
+    );
 
 endmodule

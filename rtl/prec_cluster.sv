@@ -305,6 +305,8 @@ module prec_cluster (
     logic [3:0]   node_chl_ready;
     logic [9:0]   node_chl_addr;
     logic [127:0] node_chl_data;
+    logic [9:0]   node3_chl_addr;
+    logic [127:0] node3_chl_data;
 
     prec_channel_distributor u_channel_distributor (
         .clk        (clk),
@@ -318,7 +320,9 @@ module prec_cluster (
         .node_valid (node_chl_valid),
         .node_ready (node_chl_ready),
         .node_addr  (node_chl_addr),
-        .node_data  (node_chl_data)
+        .node_data  (node_chl_data),
+        .node3_addr (node3_chl_addr),
+        .node3_data (node3_chl_data)
     );
 
     // ==================================================================
@@ -585,8 +589,8 @@ module prec_cluster (
         .chain_out_data  (chain_data[4]),
         .chl_valid       (node_chl_valid[3]),
         .chl_ready       (node_chl_ready[3]),
-        .chl_addr        (node_chl_addr),
-        .chl_data        (node_chl_data),
+        .chl_addr        (node3_chl_addr),
+        .chl_data        (node3_chl_data),
         .xout_valid      (node_xout_valid[3]),
         .xout_ready      (node_xout_ready[3]),
         .xout_last       (node_xout_last[3]),

@@ -10,8 +10,8 @@ CLUSTER_STAMPS  := $(CLUSTER_WORK)/stamps
 CLUSTER_VIEWS   := $(CLUSTER_WORK)/views
 CLUSTER_RTL      = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("designs/prec_cluster.json"))["files"]))')
 
-# The top runs on four threads beside the node's runs.
-CLUSTER_CORES    := 4
+# The top runs on eight threads beside the node's six.
+CLUSTER_CORES    := 8
 CLUSTER_SETTINGS := NUM_CORES=$(CLUSTER_CORES) DONT_USE_CELLS=$(DONT_USE) NODE_VIEWS=$(CLUSTER_VIEWS)
 CLUSTER_ORFS     := $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
                     DESIGN_CONFIG=$(CLUSTER_CONFIG) WORK_HOME=$(CLUSTER_WORK) \
@@ -22,6 +22,10 @@ CLUSTER_SYNTH     := $(CLUSTER_RESULTS)/1_synth.odb
 CLUSTER_FLOORPLAN := $(CLUSTER_RESULTS)/2_floorplan.odb
 CLUSTER_GP        := $(CLUSTER_RESULTS)/3_3_place_gp.odb
 CLUSTER_PLACED    := $(CLUSTER_RESULTS)/3_place.odb
+CLUSTER_CTS       := $(CLUSTER_RESULTS)/4_cts.odb
+CLUSTER_GRT       := $(CLUSTER_RESULTS)/5_1_grt.odb
+CLUSTER_ROUTED    := $(CLUSTER_RESULTS)/5_route.odb
+CLUSTER_FINAL     := $(CLUSTER_RESULTS)/6_final.gds
 
 .PHONY: cluster-views cluster-synth cluster-floorplan cluster-gp cluster-place
 cluster-views:     $(CLUSTER_VIEWS)/prec_node_slow.lib
@@ -29,6 +33,12 @@ cluster-synth:     $(CLUSTER_SYNTH)
 cluster-floorplan: $(CLUSTER_FLOORPLAN)
 cluster-gp:        $(CLUSTER_GP)
 cluster-place:     $(CLUSTER_PLACED)
+
+.PHONY: cluster-cts cluster-grt cluster-route cluster-final
+cluster-cts:       $(CLUSTER_CTS)
+cluster-grt:       $(CLUSTER_GRT)
+cluster-route:     $(CLUSTER_ROUTED)
+cluster-final:     $(CLUSTER_FINAL)
 
 # ---------------------------------------------------------------------
 # Node views
@@ -85,7 +95,7 @@ $(CLUSTER_FLOORPLAN): $(CLUSTER_STAMPS)/floorplan
 
 # Global placement and the scan stitch
 $(CLUSTER_STAMPS)/gp: $(CLUSTER_FLOORPLAN) FORCE
-	$(call stamp,$^ $(CLUSTER_CONFIG) flow/prec_cluster/reset_place.tcl flow/scripts/scan_stitch.tcl,$(CLUSTER_SETTINGS))
+	$(call stamp,$^ $(CLUSTER_CONFIG) flow/prec_cluster/reset_place.tcl flow/prec_cluster/place_post.tcl flow/scripts/scan_stitch.tcl,$(CLUSTER_SETTINGS))
 
 $(CLUSTER_GP): $(CLUSTER_STAMPS)/gp
 	$(CLUSTER_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -96,6 +106,46 @@ $(CLUSTER_STAMPS)/place: $(CLUSTER_GP) FORCE
 
 $(CLUSTER_PLACED): $(CLUSTER_STAMPS)/place
 	$(CLUSTER_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# ---------------------------------------------------------------------
+# Clock tree, routing and GDS
+# ---------------------------------------------------------------------
+
+# These stages read backend.mk, which includes config.mk, so that their
+# settings change no database up to placement.
+CLUSTER_BACKEND      := flow/prec_cluster/backend.mk
+CLUSTER_BACKEND_ORFS  = $(subst DESIGN_CONFIG=$(CLUSTER_CONFIG),DESIGN_CONFIG=$(CLUSTER_BACKEND),$(CLUSTER_ORFS)) \
+                        NODE_GDS=$(NODE_RESULTS)/6_final.gds
+
+# Clock tree, SRAM clock branches and repair with port budgets from the
+# built tree
+$(CLUSTER_STAMPS)/cts: $(CLUSTER_PLACED) FORCE
+	$(call stamp,$^ $(CLUSTER_CONFIG) $(CLUSTER_BACKEND) flow/scripts/clock_prepare.tcl \
+	  flow/scripts/clock_repair.tcl constraints/prec_cluster_func.sdc,$(CLUSTER_SETTINGS))
+
+$(CLUSTER_CTS): $(CLUSTER_STAMPS)/cts
+	$(CLUSTER_BACKEND_ORFS) do-cts
+
+# Global route and its repair
+$(CLUSTER_STAMPS)/grt: $(CLUSTER_CTS) FORCE
+	$(call stamp,$^ $(CLUSTER_CONFIG) $(CLUSTER_BACKEND),$(CLUSTER_SETTINGS))
+
+$(CLUSTER_GRT): $(CLUSTER_STAMPS)/grt
+	$(CLUSTER_BACKEND_ORFS) do-5_1_grt
+
+# Detailed route and fill cells
+$(CLUSTER_STAMPS)/route: $(CLUSTER_GRT) FORCE
+	$(call stamp,$^ $(CLUSTER_CONFIG) $(CLUSTER_BACKEND),$(CLUSTER_SETTINGS))
+
+$(CLUSTER_ROUTED): $(CLUSTER_STAMPS)/route
+	$(CLUSTER_BACKEND_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Extraction, final report and GDS, with the routed node's layout
+$(CLUSTER_STAMPS)/final: $(CLUSTER_ROUTED) $(NODE_FINAL) FORCE
+	$(call stamp,$^ $(CLUSTER_CONFIG) $(CLUSTER_BACKEND) flow/prec_cluster/layer_rc.tcl,$(CLUSTER_SETTINGS))
+
+$(CLUSTER_FINAL): $(CLUSTER_STAMPS)/final
+	$(CLUSTER_BACKEND_ORFS) do-finish do-gds
 
 # ---------------------------------------------------------------------
 # Reports

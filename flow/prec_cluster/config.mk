@@ -78,7 +78,7 @@ export MAX_ROUTING_LAYER = M7
 # Pins are fixed in the floorplan, so the stitch follows the first full
 # global placement.
 export PRE_GLOBAL_PLACE_TCL   = $(CLUSTER_DIR)/reset_place.tcl
-export POST_GLOBAL_PLACE_TCL  = flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(CLUSTER_DIR)/place_post.tcl
 
 # The top logic has no placement regions. This OpenROAD's global placer
 # counts the notch, which lies outside every region, into each region's

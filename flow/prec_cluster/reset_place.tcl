@@ -54,3 +54,15 @@ foreach name $cells {
         [expr {$x / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
     set x [expr {$x + $width + $site}]
 }
+
+# ---------------------------------------------------------------------
+# Reset pin nets
+# ---------------------------------------------------------------------
+
+# With scan_mode held at 0, the timing-driven rebuffering of global
+# placement stops on the rst_n net (RSZ-2008, no wire step options). The
+# reset pin nets are kept out of it, and unbuffered, until global
+# placement ends, and repair_design buffers them afterwards.
+foreach pin {rst_n rst_axi_n} {
+    [[$block findBTerm $pin] getNet] setDoNotTouch 1
+}

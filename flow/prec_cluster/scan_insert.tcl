@@ -88,3 +88,31 @@ for {set chain 0} {$chain < 8} {incr chain} {
     $node_pin connect $net
 }
 utl::info FLW 935 "Lockup latches end the top's eight segments at node 0."
+
+# ---------------------------------------------------------------------
+# Scan output registers
+# ---------------------------------------------------------------------
+
+# Node 3 ends each chain with its lockup latch, which opens at the falling
+# edge, and stands a node's height from the scan pins. A plain DFFHQNx1
+# takes each chain's last bit at the next rising edge and drives the
+# scan_out port, so that the port path starts at a register and the half
+# period after the latch covers the wire from node 3. The register
+# inverts, as every scan flop does, and adds one bit to each chain.
+set retime [$db findMaster DFFHQNx1_ASAP7_75t_$vt]
+set node3  [$block findInst u_node3]
+for {set chain 0} {$chain < 8} {incr chain} {
+    set node_pin [$node3 findITerm "scan_out\[$chain\]"]
+    set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    if {[$node_pin getNet] ne $port_net} {
+        utl::error FLW 936 "u_node3/scan_out\[$chain\] is not on the port scan_out\[$chain\]."
+    }
+    $node_pin disconnect
+    set net [odb::dbNet_create $block scan_tail_$chain]
+    $node_pin connect $net
+    set flop [odb::dbInst_create $block $retime scan_out_register_$chain]
+    [$flop findITerm CLK] connect $clock
+    [$flop findITerm D] connect $net
+    [$flop findITerm QN] connect $port_net
+}
+utl::info FLW 937 "Registers drive the eight scan_out ports."

@@ -71,10 +71,6 @@ export MAX_ROUTING_LAYER = M6
 # Placement
 # ---------------------------------------------------------------------
 
-# The precoded output registers stay east of the middle SRAM pair, from
-# the core's foot to 30 um above the SRAM band's lower edge.
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(NODE_DIR)/regions.tcl
-export XOUT_REGION_RISE              = 30
 export PRE_IO_PLACEMENT_TCL          = $(NODE_DIR)/pins.tcl
 export IO_PLACER_H                   = M4
 export IO_PLACER_V                   = M5

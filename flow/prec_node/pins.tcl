@@ -47,8 +47,12 @@ set_io_pin_constraint -region [span left 0.72 0.98] -group -order \
 # South edge
 # ---------------------------------------------------------------------
 
-# Channel load on the west half, precoded output on the east half
+# Channel load on the west half, precoded output on the east half. The
+# output pins start east of the middle SRAM pair, at the foot of the east
+# channel, so that the output registers and port buffers stand in the
+# channel rather than in the narrow strip below the pair, where global
+# routing overflowed by 32 to 40.
 set_io_pin_constraint -region [span bottom 0.02 0.48] -group -order \
   -pin_names [ports chl_*]
-set_io_pin_constraint -region [span bottom 0.52 0.98] -group -order \
+set_io_pin_constraint -region [span bottom 0.64 0.98] -group -order \
   -pin_names [ports xout_*]

@@ -1,0 +1,50 @@
+# ---------------------------------------------------------------------
+# backend.mk   ORFS settings for the top from clock tree to GDS
+# ---------------------------------------------------------------------
+
+# The stages up to placement read config.mk alone, so that a change here
+# leaves their databases as they are.
+include flow/prec_cluster/config.mk
+
+# ---------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------
+
+export PRE_CTS_TCL            = flow/scripts/clock_prepare.tcl
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
+export CLOCK_GATE_SPAN        = 50
+
+# The two symbol SRAMs come off the tree and are hung on it after. The
+# four nodes stay on it, balanced by the clock tree path of their views.
+export HUNG_MACROS            = fake*
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = flow/scripts/clock_repair.tcl
+export FUNC_SDC_FILE          = constraints/prec_cluster_func.sdc
+export SETUP_SLACK_MARGIN     = 20
+export HOLD_SLACK_MARGIN      = 15
+
+export SRAM_CLOCK_ADVANCE     = 20
+export SRAM_CLOCK_STAGE       = 25
+export SRAM_CLOCK_REACH       = 40
+export SRAM_CLOCK_WIRE        = 1.0
+
+export CLOCK_LEAF_SLEW        = 45
+export CLOCK_LEAF_SPAN        = 40
+export CLOCK_SPLIT_PASSES     = 1
+
+# ---------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------
+
+export SLEW_MARGIN            = 30
+
+# ---------------------------------------------------------------------
+# Finishing
+# ---------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL   = flow/prec_cluster/layer_rc.tcl
+
+# The nodes' layout comes from their own flow. The SRAMs have none.
+export ADDITIONAL_GDS         = $(NODE_GDS)
+export GDS_ALLOW_EMPTY        = fake.*
