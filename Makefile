@@ -260,8 +260,8 @@ pictures:
 
 .PHONY: signoff-sources
 signoff-sources:
-	signoff run signoff/prec_node.toml --only lock,design,bench,mutants
-	signoff run signoff/prec_cluster.toml --only lock,design,bench,mutants
+	signoff run signoff/prec_node.toml --only lock,design,bench,mutants,coverage
+	signoff run signoff/prec_cluster.toml --only lock,design,bench,mutants,coverage
 
 # Four-state reset simulation (Icarus)
 .PHONY: fourstate
@@ -276,5 +276,15 @@ model-test:
 # cluster.mk adds its own checks to CLUSTER_CI.
 ci: model-test fourstate signoff-sources node-ci $(CLUSTER_CI)
 
-# Runs every level and check that exists so far.
-signoff: ci
+# Every level from a clean checkout to GDS, then the full sign-off run of
+# each level, recorded in runs/signoff.csv, and the project's own checks.
+# It takes hours and runs outside CI.
+# Every check runs even after one fails, and the target fails if any did.
+signoff: ci node-final cluster-final
+	@status=0; \
+	for step in "signoff run signoff/prec_node.toml --record" \
+	            "signoff run signoff/prec_cluster.toml --record" \
+	            "$(MAKE) node-scan-shift" "$(MAKE) cluster-scan-shift" \
+	            "$(MAKE) node-area" "$(MAKE) cluster-area" "$(MAKE) flat-timing"; do \
+	  echo "== $$step"; $$step || { echo "FAILED: $$step"; status=1; }; \
+	done; exit $$status

@@ -1474,10 +1474,48 @@ module prec_cluster_tb;
     stop_session("at full scale");
   endtask
 
+  // Short bursts of rows, each after 24 cycles in which no row was taken,
+  // so that every row before it has been written. The node takes the
+  // first row at once, and the rows behind it fit in the path's slices:
+  // two for nodes 0 to 2 (the port register) and four for node 3 (its
+  // branch slice as well), so no row of a burst waits for chl_ready.
+  task automatic run_load_bursts(input int rounds);
+    int earlier;
+    earlier = u_chl.longest_wait;
+    for (int round = 0; round < rounds; round++) begin
+      for (int node = 0; node < NODES; node++) begin
+        int length;
+        int sram;
+        length = (node == 3) ? 5 : 3;
+
+        // SRAM and gap change from round to round, so that the first rows
+        // of the bursts meet the passes' SRAM reads in different phases
+        sram = (round + round / 4 + node) % 4;
+        u_chl.longest_wait = 0;
+        for (int k = 0; k < length; k++) begin
+          logic [319:0] data;
+          data = '0;
+          for (int c = 0; c < 8; c++) data = place(data, c, 16, random_coefficient());
+          u_chl.push({2'b00, 2'(node), 2'b00, 2'(sram), 6'(16 + 2 * round + k / 4), 2'(k % 4), data[127:0]},
+                     0, (k == 0) ? 24 + round % 4 : 0);
+        end
+        wait_loaded();
+        if (u_chl.longest_wait != 0)
+          fail($sformatf("%s: in a burst of %0d rows to node %0d after an idle path, a row waited %0d cycles for chl_ready at cycle %0d",
+                         test_name, length, node, u_chl.longest_wait, cycle));
+      end
+    end
+    u_chl.longest_wait = earlier;
+  endtask
+
   task automatic run_stalls();
     load_channel(0, 7);
     configure(32'h3, 32'h1, 32'h1, 32'd128, 1'b0, 0, 1);
     make_random_data(480);
+
+    // The last 120 subcarriers repeat the first symbols rather than draw
+    // new ones, so that the earlier phases see the same random stimulus.
+    for (int p = 480; p < 600; p++) symbols[p] = symbols[p - 480];
 
     // Groups 8 to 15 are loaded while groups 0 to 7 run, before any
     // subcarrier uses them, so every row taken during a pass is read back.
@@ -1486,7 +1524,7 @@ module prec_cluster_tb;
     set_xout_mode(1, BURSTS, 0, 600);
     set_xout_mode(2, RANDOM, 80, 0);
     set_xout_mode(3, BURSTS, 0, 200);
-    start_session(480, 480);
+    start_session(600, 600);
 
     // Rows dealt to the four nodes in turn. Each node's load register is
     // free again when its next row comes, so no row waits.
@@ -1531,6 +1569,16 @@ module prec_cluster_tb;
     g_xout[2].u_sink.hold = 1'b0;
 
     wait_outputs(480, 20000);
+
+    // Load bursts while the passes go on, into groups 16 and up, which
+    // NSC 128 leaves unused
+    run_load_bursts(16);
+    $display("%s: 64 load bursts done at cycle %0d with %0d subcarriers out", test_name, cycle,
+             counted_beats() / 2);
+    if (counted_beats() / 2 + 16 >= s_positions)
+      fail($sformatf("%s: the passes ended before the load bursts did, with %0d subcarriers out", test_name,
+                     counted_beats() / 2));
+    wait_outputs(600, 20000);
     stop_session("after output stalls");
   endtask
 

@@ -24,9 +24,6 @@ export VERILOG_FILES ?= $(filter-out $(NODE_SOURCES),$(shell $(PYTHON_EXE) -c 'i
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE          ?= constraints/prec_cluster_func.sdc
 
-# scan_en stays free in the flow; sign-off's modes hold it.
-export SCAN_PINS_FREE     = 1
-
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(NODE_LEF)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(NODE_VIEWS)/prec_node_slow.lib
 
