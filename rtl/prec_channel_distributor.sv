@@ -5,7 +5,7 @@
 module prec_channel_distributor (
     input  logic         clk,
     input  logic         reset_in_n,
-    input  logic         hold,
+    input  logic         hold_next,
 
     input  logic         chl_valid,
     output logic         chl_ready,
@@ -24,6 +24,25 @@ module prec_channel_distributor (
     logic         row_valid;
     logic         row_ready;
     logic [139:0] row;
+
+    // Local copy of the abort state
+    // The sequencer stands far from the channel-load pins and the nodes, so
+    // the distributor keeps its own copy of aborting, loaded from the
+    // sequencer's next value and reset by its own reset copy.
+    logic rst_n;
+    logic hold;
+
+    always_ff @(posedge clk) begin
+        rst_n <= reset_in_n;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            hold <= 1'b0;
+        end else begin
+            hold <= hold_next;
+        end
+    end
 
     prec_port_slice #(
         .WIDTH       (140),

@@ -180,6 +180,7 @@ module prec_cluster (
 
     logic        start;
     logic        aborting;
+    logic        aborting_next;
     logic        shadow_epoch;
     logic [1:0]  shadow_iter_last;
     logic [11:0] shadow_step;
@@ -213,6 +214,7 @@ module prec_cluster (
         .nsc              (nsc),
         .start            (start),
         .aborting         (aborting),
+        .aborting_next    (aborting_next),
         .busy             (busy),
         .done_count       (done_count),
         .shadow_epoch     (shadow_epoch),
@@ -311,7 +313,7 @@ module prec_cluster (
     prec_channel_distributor u_channel_distributor (
         .clk        (clk),
         .reset_in_n (core_reset_n),
-        .hold       (aborting),
+        .hold_next  (aborting_next),
         .chl_valid  (chl_valid),
         .chl_ready  (chl_ready),
         .chl_node   (chl_node),

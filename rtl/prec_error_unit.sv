@@ -177,7 +177,9 @@ module prec_error_unit (
     // Sum register
     // ==================================================================
 
-    // In the tail it holds d = U + L - s, elsewhere sat_20(U + L)
+    // In the tail it holds d = U + L - s, elsewhere U + L. The link input
+    // arrives late in the cycle, so sat_20 is taken after the register, on
+    // the way to chain_out.
     logic         sum_valid_q;
     logic         chain_out_valid_q;
     logic [351:0] sum_q;
@@ -209,7 +211,7 @@ module prec_error_unit (
             logic [21:0] total;
             total = {{2{upstream_operand[20*c+19]}}, upstream_operand[20*c +: 20]} +
                     {local_operand[21*c+20], local_operand[21*c +: 21]};
-            sum_next[22*c +: 22] = tail ? total : saturate_20(total);
+            sum_next[22*c +: 22] = total;
         end
     end
 
@@ -402,7 +404,9 @@ module prec_error_unit (
 
     always_comb begin
         for (int c = 0; c < 16; c++) begin
-            chain_out_data[20*c +: 20] = sum_q[22*c +: 20];
+            logic [21:0] limited;
+            limited = saturate_20(sum_q[22*c +: 22]);
+            chain_out_data[20*c +: 20] = limited[19:0];
         end
     end
 

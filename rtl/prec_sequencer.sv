@@ -18,6 +18,7 @@ module prec_sequencer (
 
     output logic        start,
     output logic        aborting,
+    output logic        aborting_next,
     output logic        busy,
     output logic [31:0] done_count,
     output logic        shadow_epoch,
@@ -92,6 +93,19 @@ module prec_sequencer (
     end
 
     assign aborting = aborting_q;
+
+    // The value aborting takes at the next edge, for copies of it that
+    // stand beside distant units
+    always_comb begin
+        aborting_next = aborting_q;
+        if (!rst_n) begin
+            aborting_next = 1'b0;
+        end else if (abort_start) begin
+            aborting_next = 1'b1;
+        end else if (aborting_q && abort_count_q == 4'd0) begin
+            aborting_next = 1'b0;
+        end
+    end
 
     // ==================================================================
     // Start and shadow copies

@@ -49,20 +49,24 @@ module prec_symbol_buffer (
     assign port_push = sym_valid & sym_ready;
     assign port_drop = port_valid & ~tail;
 
+    // sym_valid arrives late, so both outcomes of a push are formed from
+    // registered state and the push only selects between them.
+    logic [7:0]   occupancy_held;
+    logic [7:0]   occupancy_pushed;
+
     always_comb begin
-        occupancy_next = occupancy_q;
-        if (port_push) begin
-            occupancy_next = occupancy_next + 8'd1;
-        end
+        occupancy_held = occupancy_q;
         if (port_drop) begin
-            occupancy_next = occupancy_next - 8'd1;
+            occupancy_held = occupancy_held - 8'd1;
         end
         if (retire) begin
-            occupancy_next = occupancy_next - 8'd4;
+            occupancy_held = occupancy_held - 8'd4;
         end
     end
 
-    assign accept_enable = occupancy_next < CAPACITY;
+    assign occupancy_pushed = occupancy_held + 8'd1;
+    assign occupancy_next   = port_push ? occupancy_pushed : occupancy_held;
+    assign accept_enable    = port_push ? (occupancy_pushed < CAPACITY) : (occupancy_held < CAPACITY);
 
     always_ff @(posedge clk) begin
         if (!rst_n || flush) begin

@@ -125,3 +125,8 @@ output_ns = [0.0, 0.150]
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches at the end of each scan chain, clocked on the falling edge"
+
+[[allow]]
+what   = "unread_input"
+names  = ["err_slot[2]", "err_slot[3]"]
+reason = "the error buffer has four entries, one for each slot of a group, indexed by the slot's low two bits"

@@ -6,6 +6,14 @@
 # leaves their databases as they are.
 include flow/prec_cluster/config.mk
 
+# The tree and everything after it are repaired at the slow corner alone.
+# With both corners loaded, clk_axi took the slow latency up to its divider
+# at the fast corner too, and hold repair chased misses of up to 809 ps
+# that one corner at a time doesn't show, until it stopped at 10,414
+# buffers (RSZ-0060). Hold at the fast corner is left to sign-off and the
+# ECO.
+export CORNERS                =
+
 # ---------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------

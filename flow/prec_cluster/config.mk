@@ -42,6 +42,10 @@ export ABC_AREA                = 0
 export ADDER_MAP_FILE          =
 export CLOCK_GATE_MIN_FLOPS    = 4
 
+# SLVT is kept out of the mapping and left to repair, as in the node.
+# Mapped freely, the top placed with 26.4% SLVT cells against 25%.
+export SYNTH_DONT_USE          = *_ASAP7_75t_SL
+
 # ---------------------------------------------------------------------
 # Timing corners
 # ---------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------
-# reset_place.tcl   core reset synchronizer at the middle of the die
+# reset_place.tcl   reset synchronizer and symbol handshake flops placed
 # ---------------------------------------------------------------------
 
 # The synchronized core reset reaches every core register and gates every
@@ -51,6 +51,54 @@ foreach name $cells {
     $inst setLocation $x [$box yMin]
     $inst setPlacementStatus FIRM
     utl::info FLW 942 [format "%s fixed at (%.3f, %.3f)." $name \
+        [expr {$x / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    set x [expr {$x + $width + $site}]
+}
+
+# ---------------------------------------------------------------------
+# Symbol handshake flops
+# ---------------------------------------------------------------------
+
+# The symbol port slice follows its 512 data flops to the symbol SRAMs in
+# the top strip, and sym_valid then crossed the cap to reach its ready
+# register (placed slack -72 ps against the 515 ps budget). The slice's
+# valid, ready and reset copy flops are fixed beside the sym pins, and
+# only the data flops are left to the placer.
+set pin_ys {}
+foreach term [$block getBTerms] {
+    if {![string match sym_* [$term getName]]} continue
+    foreach pin [$term getBPins] {
+        lappend pin_ys [[$pin getBBox] yCenter]
+    }
+}
+set y [expr {round([tcl::mathop::+ {*}$pin_ys] / double([llength $pin_ys]))}]
+set x [expr {[[$block getCoreArea] xMin] + round(2.0 * $dbu)}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x < [$box xMax]} break
+}
+set site [[$row getSite] getWidth]
+set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+set handshake {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match u_symbol_buffer/u_port_slice/* $name]} continue
+    if {![[$inst getMaster] isSequential] || [string match *data* $name]} continue
+    lappend handshake $name
+}
+if {[llength $handshake] < 4} {
+    utl::error FLW 943 "Expected the symbol slice's handshake flops, found: $handshake"
+}
+foreach name [lsort $handshake] {
+    set inst  [$block findInst $name]
+    set width [[$inst getMaster] getWidth]
+    while {[overlaps $block $x [$box yMin] [expr {$x + $width}] [$box yMax]]} {
+        incr x $site
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [$box yMin]
+    $inst setPlacementStatus FIRM
+    utl::info FLW 944 [format "%s fixed at (%.3f, %.3f)." $name \
         [expr {$x / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
     set x [expr {$x + $width + $site}]
 }
