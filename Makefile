@@ -223,6 +223,33 @@ cluster-early: $(CLUSTER_SYNTH)
 CLUSTER_CI ?= cluster-early
 
 # ---------------------------------------------------------------------
+# Own reports
+# ---------------------------------------------------------------------
+
+# Flat timing of the cluster with its four node copies, one sta session
+# a mode and corner. Per-corner SPEFs go in FLAT_ARGS
+# (--top-spef-slow FILE and so on).
+FLAT_TOP_SPEF  ?= $(CLUSTER_RESULTS)/6_final.spef
+FLAT_NODE_SPEF ?= $(NODE_RESULTS)/6_final.spef
+FLAT_ARGS      ?=
+
+.PHONY: flat-timing node-area cluster-area
+flat-timing:
+	bash scripts/flat_timing/run.sh --out build/reports/flat_timing \
+	  --top-netlist $(CLUSTER_RESULTS)/6_final.v --node-netlist $(NODE_RESULTS)/6_final.v \
+	  --top-spef $(FLAT_TOP_SPEF) --node-spef $(FLAT_NODE_SPEF) $(FLAT_ARGS)
+
+# Utilization, SLVT share and hold-buffer area of each level
+NODE_AREA_ODB    ?= $(NODE_RESULTS)/6_final.odb
+CLUSTER_AREA_ODB ?= $(CLUSTER_RESULTS)/6_final.odb
+
+node-area:
+	bash scripts/area_report/run.sh $(NODE_AREA_ODB) build/reports/node_area.tsv
+
+cluster-area:
+	bash scripts/area_report/run.sh $(CLUSTER_AREA_ODB) build/reports/cluster_area.tsv
+
+# ---------------------------------------------------------------------
 # Scan shift simulation
 # ---------------------------------------------------------------------
 
