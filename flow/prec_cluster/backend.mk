@@ -37,6 +37,18 @@ export SRAM_CLOCK_STAGE       = 25
 export SRAM_CLOCK_REACH       = 40
 export SRAM_CLOCK_WIRE        = 1.0
 
+# The divider's clock gate is moved to the tree pin that lines clk_axi up
+# with the core registers.
+export DIVIDER_GATE           = u_clock_divider/u_gate/u_cell
+export DIVIDER_REACH          = 150
+
+# Each node clock pin is moved to the tree pin that lands the middle of the
+# node's insertion delay, as its slow view gives it, on the core
+# registers' mean.
+export PARTITION_MASTER       = prec_node
+export PARTITION_LIB          = $(NODE_VIEWS)/prec_node_slow.lib
+export PARTITION_REACH        = 80
+
 export CLOCK_LEAF_SLEW        = 45
 export CLOCK_LEAF_SPAN        = 40
 export CLOCK_SPLIT_PASSES     = 1
