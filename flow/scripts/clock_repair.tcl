@@ -402,6 +402,14 @@ estimate_parasitics -placement
 repair_timing_helper -setup
 repair_timing_helper -hold
 
+# Cells fixed ahead of global placement may have been resized by repair,
+# so they are released to the legalizer, which keeps them near their place.
+foreach instance [$block getInsts] {
+  if {[$instance getPlacementStatus] eq "FIRM" && ![[$instance getMaster] isBlock]} {
+    $instance setPlacementStatus PLACED
+  }
+}
+
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
