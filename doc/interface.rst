@@ -408,7 +408,9 @@ synchronized resets are asserted. Its gate is then held open, so
 reset ends, ``clk_axi`` rises on every second core edge, and
 ``clk_axi_phase`` is high in the core cycle before each rise. Channel rows
 and symbols in the SRAMs are not cleared by reset, but the symbol buffer is
-emptied.
+emptied. A channel row in flight toward a node when a core reset reaches it
+can be lost, as at an abort, so rows are loaded again after a core reset
+that met a load.
 
 In test mode (``scan_mode`` high) the synchronized resets are replaced by
 the reset pins, so the core domain follows ``rst_n`` one core cycle later,

@@ -286,6 +286,7 @@ module prec_cluster_tb;
   int     done_since_reset = 0;
   int     session_counted = 0;
   logic [255:0] taken_symbols [MAX_POSITIONS];
+  logic [262:0] err_in_words [MAX_LINKS];
   logic [255:0] carried[$];
   longint chain_in_cycle [MAX_LINKS];
   longint chain_out_cycle [MAX_LINKS];
@@ -668,6 +669,16 @@ module prec_cluster_tb;
         expected_tag = make_tag(position, iteration, s_epoch);
         err_out_cycle[index] = offered;
         if (up_follow && s_tail) push_upstream(when);
+
+        // a chip between head and tail forwards each error taken on err_in once, in order
+        if (!s_tail && index >= err_in_taken) begin
+          fail($sformatf("%s: err_out word %0d at cycle %0d left before its err_in word was taken",
+                         test_name, index, when));
+        end else if (!s_tail && word !== err_in_words[index % MAX_LINKS]) begin
+          fail($sformatf("%s: err_out word %0d at cycle %0d is not err_in word %0d: taken tag %h data %h, sent tag %h data %h",
+                         test_name, index, when, index, err_in_words[index % MAX_LINKS][262:256],
+                         err_in_words[index % MAX_LINKS][255:0], word[262:256], word[255:0]));
+        end
         if (word[262:256] !== expected_tag || word[255:0] !== expected_error[index]) begin
           fail($sformatf("%s: err_out word %0d (subcarrier %0d, iteration %0d) at cycle %0d: expected tag %h data %h, seen tag %h data %h",
                          test_name, index, position, iteration, when, expected_tag,
@@ -686,7 +697,7 @@ module prec_cluster_tb;
     end
 
     while (u_err_in.taken_words.size() > 0) begin
-      void'(u_err_in.taken_words.pop_front());
+      err_in_words[err_in_taken % MAX_LINKS] = u_err_in.taken_words.pop_front();
       err_in_cycle[err_in_taken % MAX_LINKS] = u_err_in.taken_cycles.pop_front();
       err_in_taken++;
     end
@@ -721,6 +732,14 @@ module prec_cluster_tb;
         end
       end
     end
+  end
+
+  // err_in offered in the cycle after a transfer while err_out holds a word
+  logic err_in_moved = 1'b0;
+  int   error_pile_cycles = 0;
+  always @(posedge clk) begin
+    if (err_in_valid && err_in_moved && err_out_valid && !err_out_ready) error_pile_cycles++;
+    err_in_moved <= err_in_valid && err_in_ready;
   end
 
   // Role outputs that must stay low, and the divider's phase
@@ -1353,6 +1372,7 @@ module prec_cluster_tb;
 
   task automatic run_middle();
     int count;
+    longint limit;
     logic [31:0] status;
     run_file_case("middle", 1, 4, count);
     for (int k = count * s_iterations; k < (count + 24) * s_iterations; k++) begin
@@ -1382,11 +1402,38 @@ module prec_cluster_tb;
     u_chain_out.mode = ALWAYS;
     u_err_out.mode = ALWAYS;
 
-    // err_out held while errors from downstream keep arriving
-    while (!err_out_valid) @(posedge clk);
-    u_err_out.hold = 1'b1;
-    wait_cycles(200);
-    u_err_out.hold = 1'b0;
+    // err_out held after the last word of a group while the next errors
+    // queue on err_in, then taken in short pulses, so that a queued word is
+    // offered in the cycle after the one before it was taken, while that
+    // one still waits on err_out
+    error_pile_cycles = 0;
+    for (int round = 0; round < 4; round++) begin
+      int taken;
+      limit = cycle + 2000;
+      while (!(err_out_valid && err_out_ready && err_out_tag[1:0] == 2'd3) && cycle < limit) @(posedge clk);
+      u_err_out.hold = 1'b1;
+      wait_cycles(200);
+      u_err_out.mode = RANDOM;
+      u_err_out.percent = 15;
+      u_err_out.hold = 1'b0;
+      wait_cycles(300);
+      u_err_out.mode = ALWAYS;
+
+      // every error taken on err_in leaves on err_out
+      taken = err_in_taken;
+      limit = cycle + 100;
+      while (err_out_seen < taken && cycle < limit) @(posedge clk);
+      if (err_out_seen < taken) begin
+        fail($sformatf("%s: %0d errors taken on err_in by cycle %0d, only %0d sent on err_out", test_name,
+                       taken, cycle, err_out_seen));
+        return;
+      end
+    end
+    $display("%s: %0d cycles with err_in offered back to back against a held err_out", test_name,
+             error_pile_cycles);
+    if (error_pile_cycles < 4) fail($sformatf("%s: err_in was offered back to back against a held err_out in only %0d cycles",
+                                              test_name, error_pile_cycles));
+
     while (!chain_out_valid) @(posedge clk);
     u_chain_out.hold = 1'b1;
     wait_cycles(1500);
@@ -1461,12 +1508,15 @@ module prec_cluster_tb;
     wait_outputs(16, 20000);
     stop_session("with ITER 0");
 
-    // Full-scale channel and targets: the second iteration's partial sums
-    // saturate along the chain of nodes and the errors saturate.
+    // Full-scale channel and targets. The partial sums saturate along the
+    // chain of nodes, downward in the second iteration, where the errors
+    // saturate as well, and upward in the third, whose step of 2^-6 keeps
+    // the error below saturation, so that the saturated chain value itself
+    // reaches the outputs.
     set_channel(0, 0, 1'b0, 32767, 0);
     push_rows(0, 0, 1'b0);
     wait_loaded();
-    configure(32'h3, 32'h2, 32'h0, 32'd8, 1'b0, 0, 1);
+    configure(32'h3, 32'h3, 32'h600, 32'd8, 1'b0, 0, 1);
     make_random_data(8);
     for (int p = 0; p < 8; p++) symbols[p] = {16{16'h8000}};
     start_session(8, 8);

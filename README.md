@@ -9,10 +9,14 @@ to 128 antennas. The cluster is four identical node partitions (`prec_node`,
 built in ASAP7 at 1.06 GHz (943 ps) with OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
-![Placed cluster: four nodes (blue), the symbol SRAMs (orange) and the top's cells on the L outline](runs/prec_cluster_placed.png)
+![Routed node partition: routing metal M2 to M6 over the four channel SRAMs and the state store](runs/prec_node_routed.png)
 
-**Status: not signed off.** Both levels are synthesized and placed at full
-size. Clock trees, routing and the full sign-off runs are open work.
+**Status: not signed off.** The node partition is routed and has been
+through a full sign-off run, which reads SIGNOFF OPEN: 23 checks pass, and
+the misses of ir, slack (hold), clocks and electrical are listed in
+`signoff/pending` (run 007, commit 755e95e). The top is placed on the
+routed node's views and is being taken through its clock tree and routing
+(run 008). RTL freeze has not been declared.
 
 ## Targets and results
 
@@ -21,21 +25,21 @@ measured so far, with the run that made it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 943 ps | node placed: WNS 0.0 ps (ideal clocks); top placed: WNS -62.6 ps before the reset and chain-input RTL changes, not met; not yet placed after them | node placement at 38eea7c; run 002 |
-| Throughput | 32 cycles a subcarrier-iteration | 32.00 | bench `workload`, sign-off bench check |
+| Core clock, slow corner | 943 ps | node routed: sign-off setup +3.1 ps at SS; top placed: WNS -83.7 ps (chain_in adder, sym_valid), not met | run 007 (755e95e); run 008 (1782d67) |
+| Hold at FF | met | node: -3.5 ps on one endpoint (listed) | run 007 |
+| Throughput | 32 cycles a subcarrier-iteration | 32 | bench `workload`, sign-off bench check |
 | Round trip, head of four chips | at most 14 cycles | 13 (middle 12 and 11, tail 10, single 7) | bench `roles` runs |
-| Cells | about 124,000 | 205,000 synthesized (node 43,126, top 32,495) | run 001 |
-| Partition utilization | 52% at start | node 52.0% at floorplan, 54.6% placed | node placement at 38eea7c |
-| SLVT share | at most 25% of cells | 0% in the placed node | node placement at 38eea7c |
-| Setup and hold uncertainty | 30 ps, 5 ps | in the constraints of both levels | `constraints/` |
-| Port budgets | 380 to 940 ps | early sign-off passes at both levels | `signoff run --early` |
-| Hold at FF, max transition 200 ps | met | not yet measured | |
-| Hold buffers | under 10% of cell area | not yet measured | |
-| IR drop | 3% (node 1%, top 2%) | not yet measured | |
-| DRC, LVS | clean | not yet run | |
+| Cells | about 124,000 | 43,121 a node and 32,495 top at first synthesis (about 205,000) | runs 001, 007 |
+| Partition utilization | 52% at start | node 52% at floorplan, 58.4% routed | `make node-area`, run 007 |
+| SLVT share | at most 25% of cells | node 1.9%; top 26.4% when mapped freely, now kept out of mapping | `make node-area`, run 008 |
+| Hold buffers | under 10% of cell area | node 5.6% | `make node-area`, run 007 |
+| Port register skew | at most 5% of the period | node 61 ps against 47 ps, listed | run 007 |
+| Clock pin slew | 60 ps at TT | node 80.5 ps on 13 pins, listed | run 007 |
+| IR drop | node 1% | node 1.07% VDD, 1.24% VSS, listed | run 007 |
+| DRC, LVS | clean | node clean | run 007 |
+| Coverage | 90% lines and branches | cluster 100% / 99.5%, node 100% / 99.1% (in CI) | sign-off coverage check |
 | Mutants | 26 of 30, 14 of 20 | passed at both levels | sign-off mutants check |
 | ECO revision (10 ps hold, 140 ps transition) | met | not yet started | |
-
 
 ## Layout of the repository
 
@@ -46,9 +50,9 @@ measured so far, with the run that made it.
 | `model/` | bit-exact reference model and its tests |
 | `tests/cases/` | test inputs written by the project, with their generator |
 | `constraints/` | SDC by level and mode |
-| `flow/` | ORFS settings and hooks: synthesis, scan, floorplan, power grid, placement |
+| `flow/` | ORFS settings and hooks by level: synthesis, scan, floorplan, power grid, placement, clock tree, routing |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations; `*.limits.toml` are the specification's locked limits |
-| `scripts/` | the project's own checks (floorplan targets, four-state reset simulation) |
+| `scripts/` | the project's own checks: floorplan targets, four-state reset simulation, scan shift simulation, flat timing, area (utilization, SLVT share, hold buffers) |
 | `doc/` | specification, interface, design review record |
 | `runs/` | run table and run records |
 
@@ -61,11 +65,22 @@ Only `SIGNOFF PASS` from `signoff run` counts as signed off.
 
 ## Use
 
-    make ci          # the test command: model tests, sign-off of sources,
-                     # bench and mutants at both levels, node flow through
-                     # placement with its floorplan and early checks
-    make node-place  # node partition through detailed placement
-    make signoff     # every level and check that exists so far
+    make ci             # the test command: model tests, four-state reset
+                        # simulation, sign-off of sources, bench, mutants and
+                        # coverage at both levels, node flow through placement
+                        # with its floorplan and early checks, top synthesis
+                        # with its early check
+    make node-final     # node partition to GDS
+    make cluster-final  # top to GDS on the node's views
+    make signoff        # every level to GDS, then the full sign-off run of
+                        # each level and the project's own checks; hours
+
+The project's own checks have targets of their own: `node-scan-shift` and
+`cluster-scan-shift` (every chain of the final netlist shifted in Icarus),
+`node-area` and `cluster-area` (utilization, SLVT share, hold-buffer area),
+`flat-timing` (both levels' final netlists and parasitics in one sta
+session a mode and corner) and `fourstate`. Each is seen to fail on a bad
+input, as its script's options show.
 
 `build/` is where every result goes; it may be a link to a cache folder.
 A stage is redone when the content of its inputs changes.
