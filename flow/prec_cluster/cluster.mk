@@ -116,6 +116,8 @@ $(CLUSTER_PLACED): $(CLUSTER_STAMPS)/place
 CLUSTER_BACKEND      := flow/prec_cluster/backend.mk
 CLUSTER_BACKEND_ORFS  = $(subst DESIGN_CONFIG=$(CLUSTER_CONFIG),DESIGN_CONFIG=$(CLUSTER_BACKEND),$(CLUSTER_ORFS)) \
                         NODE_GDS=$(NODE_RESULTS)/6_final.gds
+CLUSTER_ROUTE        := flow/prec_cluster/route.mk
+CLUSTER_ROUTE_ORFS    = $(subst DESIGN_CONFIG=$(CLUSTER_BACKEND),DESIGN_CONFIG=$(CLUSTER_ROUTE),$(CLUSTER_BACKEND_ORFS))
 
 # Clock tree, SRAM clock branches and repair with port budgets from the
 # built tree
@@ -128,24 +130,24 @@ $(CLUSTER_CTS): $(CLUSTER_STAMPS)/cts
 
 # Global route and its repair
 $(CLUSTER_STAMPS)/grt: $(CLUSTER_CTS) FORCE
-	$(call stamp,$^ $(CLUSTER_CONFIG) $(CLUSTER_BACKEND),$(CLUSTER_SETTINGS))
+	$(call stamp,$^ $(CLUSTER_CONFIG) $(CLUSTER_BACKEND) $(CLUSTER_ROUTE),$(CLUSTER_SETTINGS))
 
 $(CLUSTER_GRT): $(CLUSTER_STAMPS)/grt
-	$(CLUSTER_BACKEND_ORFS) do-5_1_grt
+	$(CLUSTER_ROUTE_ORFS) do-5_1_grt
 
 # Detailed route and fill cells
 $(CLUSTER_STAMPS)/route: $(CLUSTER_GRT) FORCE
-	$(call stamp,$^ $(CLUSTER_CONFIG) $(CLUSTER_BACKEND),$(CLUSTER_SETTINGS))
+	$(call stamp,$^ $(CLUSTER_CONFIG) $(CLUSTER_BACKEND) $(CLUSTER_ROUTE),$(CLUSTER_SETTINGS))
 
 $(CLUSTER_ROUTED): $(CLUSTER_STAMPS)/route
-	$(CLUSTER_BACKEND_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(CLUSTER_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Extraction, final report and GDS, with the routed node's layout
 $(CLUSTER_STAMPS)/final: $(CLUSTER_ROUTED) $(NODE_FINAL) FORCE
-	$(call stamp,$^ $(CLUSTER_CONFIG) $(CLUSTER_BACKEND) flow/prec_cluster/layer_rc.tcl,$(CLUSTER_SETTINGS))
+	$(call stamp,$^ $(CLUSTER_CONFIG) $(CLUSTER_BACKEND) $(CLUSTER_ROUTE) flow/prec_cluster/layer_rc.tcl,$(CLUSTER_SETTINGS))
 
 $(CLUSTER_FINAL): $(CLUSTER_STAMPS)/final
-	$(CLUSTER_BACKEND_ORFS) do-finish do-gds
+	$(CLUSTER_ROUTE_ORFS) do-finish do-gds
 
 # ---------------------------------------------------------------------
 # Reports
@@ -162,3 +164,10 @@ cluster-place-report: $(CLUSTER_PLACED)
 	@mkdir -p $(CLUSTER_REPORTS)
 	$(CLUSTER_REPORT) RUN_SCRIPT=flow/prec_cluster/report_timing.tcl RUN_LOG_NAME_STEM=report_timing run
 	$(CLUSTER_REPORT) RUN_SCRIPT=flow/prec_cluster/report_regions.tcl RUN_LOG_NAME_STEM=report_regions run
+
+# Wires of the global route across the spine's cuts
+.PHONY: cluster-spine-cuts
+cluster-spine-cuts: $(CLUSTER_GRT)
+	@mkdir -p $(CLUSTER_WORK)/reports
+	CUTS_ODB=$(CLUSTER_GRT) CUTS_TSV=$(CLUSTER_WORK)/reports/spine_cuts.tsv \
+	  openroad -exit -no_init -no_splash scripts/spine_cuts.tcl
