@@ -15,3 +15,6 @@ include flow/prec_cluster/backend.mk
 # so the repairs stop at the tree. Slew and hold left after routing are
 # for the ECO.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# Port pins onto their tracks before routing
+export PRE_GLOBAL_ROUTE_TCL    = flow/scripts/pin_tracks.tcl
