@@ -7,3 +7,9 @@ node-cts-1,2026-12-23,prec_node,clock tree,19.8,0.0,13.8,,,11810,13492d1,003_nod
 node-grt-1,2026-12-23,prec_node,global route,18.7,0.0,,0,,12191,13492d1,004_node_scan_enable.rst
 node-grt-2,2026-12-23,prec_node,global route,19.7,0.0,15.0,0,,12430,55eb589,005_node_gate_copies.rst
 node-route-1,2026-12-23,prec_node,final (sign-off timing group),-8.4,-14.2,5.3,0,0,12430,55eb589,006_node_first_route.rst
+node-grt-3,2026-12-24,prec_node,global route (failed),,,,40,,,9bf1f5e,007_node_second_route.rst
+node-route-2,2026-12-24,prec_node,final (sign-off),3.1,0.0,-3.5,0,0,6492.5,755e95e,007_node_second_route.rst
+cluster-place-4,2026-12-24,prec_cluster,detailed placement,-86.3,-8876.9,,,,,9bf1f5e,008_cluster_placement_and_tree.rst
+cluster-place-5,2026-12-24,prec_cluster,detailed placement,-83.7,-850.4,,,,,1782d67,008_cluster_placement_and_tree.rst
+cluster-cts-1,2026-12-24,prec_cluster,clock tree (repaired),-180.8,-16314.9,14.6,,,,1782d67,008_cluster_placement_and_tree.rst
+cluster-grt-1,2026-12-24,prec_cluster,global route,-222.4,-32344.0,,0,,,c966289,009_cluster_route.rst

@@ -14,9 +14,12 @@ project's own Tcl hooks.
 **Status: not signed off.** The node partition is routed and has been
 through a full sign-off run, which reads SIGNOFF OPEN: 23 checks pass, and
 the misses of ir, slack (hold), clocks and electrical are listed in
-`signoff/pending` (run 007, commit 755e95e). The top is placed on the
-routed node's views and is being taken through its clock tree and routing
-(run 008). RTL freeze has not been declared.
+`signoff/pending` (run 007, commit 755e95e). The top is placed and taken
+through its clock tree and global route on the routed node's views, with
+no overflow (runs 008 and 009). It still misses setup: -83.7 ps placed,
+-180.8 ps after the tree, on the chain sum and the symbol handshake. It is
+not yet routed in detail or signed off, and RTL freeze has not been
+declared.
 
 ## Targets and results
 
@@ -32,7 +35,8 @@ measured so far, with the run that made it.
 | Cells | about 124,000 | 43,121 a node and 32,495 top at first synthesis (about 205,000) | runs 001, 007 |
 | Partition utilization | 52% at start | node 52% at floorplan, 58.4% routed | `make node-area`, run 007 |
 | SLVT share | at most 25% of cells | node 1.9%; top 26.4% when mapped freely, now kept out of mapping | `make node-area`, run 008 |
-| Hold buffers | under 10% of cell area | node 5.6% | `make node-area`, run 007 |
+| Hold buffers | under 10% of cell area | node 5.6%; top 3,404 buffers after the tree, not yet measured as area | `make node-area`, run 007; run 008 |
+| Spine wiring (review finding 6) | global route without overflow | no overflow; worst cut 685 nets (63% of tracks) at the notch corner | run 009 |
 | Port register skew | at most 5% of the period | node 61 ps against 47 ps, listed | run 007 |
 | Clock pin slew | 60 ps at TT | node 80.5 ps on 13 pins, listed | run 007 |
 | IR drop | node 1% | node 1.07% VDD, 1.24% VSS, listed | run 007 |
