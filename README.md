@@ -9,6 +9,8 @@ to 128 antennas. The cluster is four identical node partitions (`prec_node`,
 built in ASAP7 at 1.06 GHz (943 ps) with OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
+![Top after global route on the L: four nodes (blue), the symbol SRAMs (orange) and the top cells in the strip, spine and channels](runs/prec_cluster_placed.png)
+
 ![Routed node partition: routing metal M2 to M6 over the four channel SRAMs and the state store](runs/prec_node_routed.png)
 
 **Status: not signed off.** The node partition is routed and has been
