@@ -206,12 +206,24 @@ module prec_error_unit (
     assign upstream_pop  = pair & upstream_waiting & ~head;
     assign target_take   = local_valid & tail & ~flush;
 
+    // Carry-select sum
+    // The link word arrives late in the cycle, and a 22-bit ripple after it
+    // missed the period, so the upper half is formed for both carries and
+    // the lower half's carry selects one.
+    function automatic logic [21:0] select_sum(input logic [21:0] a, input logic [21:0] b);
+        logic [11:0] low;
+        logic [10:0] high_plain;
+        logic [10:0] high_carried;
+        low          = {1'b0, a[10:0]} + {1'b0, b[10:0]};
+        high_plain   = a[21:11] + b[21:11];
+        high_carried = a[21:11] + b[21:11] + 11'd1;
+        select_sum   = {low[11] ? high_carried : high_plain, low[10:0]};
+    endfunction
+
     always_comb begin
         for (int c = 0; c < 16; c++) begin
-            logic [21:0] total;
-            total = {{2{upstream_operand[20*c+19]}}, upstream_operand[20*c +: 20]} +
-                    {local_operand[21*c+20], local_operand[21*c +: 21]};
-            sum_next[22*c +: 22] = total;
+            sum_next[22*c +: 22] = select_sum({{2{upstream_operand[20*c+19]}}, upstream_operand[20*c +: 20]},
+                                              {local_operand[21*c+20], local_operand[21*c +: 21]});
         end
     end
 
