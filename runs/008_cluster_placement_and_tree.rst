@@ -36,7 +36,8 @@ twenty levels after the input buffer::
      32.8  973.9 v u_error_unit/_32704_/Y (XNOR2x2_ASAP7_75t_SL)
     -83.7   slack (VIOLATED)
 
-A carry-select sum on ``chain_in`` is the next change. The symbol path
+A carry-select sum on ``chain_in`` followed in commit 14fc382 and has not
+been placed yet. The symbol path
 still runs from the pin to the symbol buffer's logic in the top strip and
 back to the handshake flops beside the pins.
 

@@ -19,9 +19,10 @@ the misses of ir, slack (hold), clocks and electrical are listed in
 `signoff/pending` (run 007, commit 755e95e). The top is placed and taken
 through its clock tree and global route on the routed node's views, with
 no overflow (runs 008 and 009). It still misses setup: -83.7 ps placed,
--180.8 ps after the tree, on the chain sum and the symbol handshake. It is
-not yet routed in detail or signed off, and RTL freeze has not been
-declared.
+-180.8 ps after the tree, on the chain sum and the symbol handshake. A
+carry-select chain sum has landed since (commit 14fc382) but has not been
+placed. The top is not yet routed in detail or signed off, and RTL freeze
+has not been declared.
 
 ## Targets and results
 
