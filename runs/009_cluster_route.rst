@@ -52,3 +52,15 @@ The first detailed route stopped after 15 minutes (DRT-0255, no path for
 put it 8 nm off the track grid. Port pins are now moved onto their tracks
 ahead of global routing (``flow/scripts/pin_tracks.tcl``), which moved only
 that pin, and the route was run again.
+
+The second detailed route ran on 8 threads. Its first pass took 25 minutes
+and left 15,673 violations, and the first repair pass was at 7,354 with
+60% of its work done when the session ended::
+
+    [INFO DRT-0199]   Number of violations = 15673.
+    [INFO DRT-0195] Start 1st optimization iteration.
+        Completing 60% with 7354 violations.
+
+The route was not completed. No routed database, GDS or sign-off run of
+the top exists, and the carry-select chain sum (commit 14fc382) changes the
+top's RTL, so the top is rebuilt from synthesis in the next run.
