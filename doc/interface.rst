@@ -293,9 +293,11 @@ upstream on ``err_out`` (unless it is the head) and to its own nodes. A
 single chip is both head and tail.
 
 Only the tail reads target symbols. A chip that is not the tail accepts
-symbols and discards them, and issues subcarriers without waiting for them.
-The tail issues a group only once its four symbols are buffered. The symbol
-buffer holds 128 symbols, and ``sym_ready`` is low while it is full. It is a
+symbols and discards them, one in every cycle in which one is offered, and
+issues subcarriers without waiting for them. The tail issues a group only
+once its four symbols are buffered. The symbol buffer holds 128 symbols,
+counting those in its port register, and ``sym_ready`` is low while it is
+full. It is a
 FIFO that only a reset or an abort empties, so symbols left at a stop are the
 first targets after the next start. Whether symbols are kept or discarded
 follows the role loaded at the last start. Because chips that are not the

@@ -11,6 +11,7 @@ module prec_port_slice #(
     input  logic             reset_in_n,
     input  logic             flush,
     input  logic             accept_enable,
+    input  logic             accept_if_push,
 
     input  logic             in_valid,
     output logic             in_ready,
@@ -31,6 +32,8 @@ module prec_port_slice #(
     logic             pop;
     logic             main_free;
     logic             skid_valid_next;
+    logic             ready_if_push;
+    logic             ready_if_hold;
 
     // Local reset copy
     // The synchronized reset is registered again here, so that the gate on
@@ -54,6 +57,13 @@ module prec_port_slice #(
         end
     end
 
+    // Ready for the next cycle, formed for both outcomes of this cycle's
+    // push from registered state, so that in_valid only selects between
+    // them. A push leaves room only if both entries are free after the pop;
+    // without one, room is left unless the skid entry stays full.
+    assign ready_if_push = main_free & ~skid_valid_q & accept_if_push;
+    assign ready_if_hold = (main_free | ~skid_valid_q) & accept_enable;
+
     always_ff @(posedge clk) begin
         if (!rst_n || flush) begin
             main_valid_q <= 1'b0;
@@ -62,7 +72,7 @@ module prec_port_slice #(
         end else begin
             main_valid_q <= ~main_free | skid_valid_q | push;
             skid_valid_q <= skid_valid_next;
-            ready_q      <= ~skid_valid_next & accept_enable;
+            ready_q      <= push ? ready_if_push : ready_if_hold;
         end
     end
 

@@ -40,6 +40,7 @@ module prec_symbol_buffer (
     logic         port_ready;
     logic [255:0] port_data;
     logic         accept_enable;
+    logic         accept_if_push;
     logic         port_push;
     logic         port_drop;
     logic         retire;
@@ -50,7 +51,8 @@ module prec_symbol_buffer (
     assign port_drop = port_valid & ~tail;
 
     // sym_valid arrives late, so both outcomes of a push are formed from
-    // registered state and the push only selects between them.
+    // registered state and the push only selects between them, here for
+    // the occupancy and in the slice for its ready.
     logic [7:0]   occupancy_held;
     logic [7:0]   occupancy_pushed;
 
@@ -66,7 +68,8 @@ module prec_symbol_buffer (
 
     assign occupancy_pushed = occupancy_held + 8'd1;
     assign occupancy_next   = port_push ? occupancy_pushed : occupancy_held;
-    assign accept_enable    = port_push ? (occupancy_pushed < CAPACITY) : (occupancy_held < CAPACITY);
+    assign accept_if_push   = occupancy_pushed < CAPACITY;
+    assign accept_enable    = occupancy_held < CAPACITY;
 
     always_ff @(posedge clk) begin
         if (!rst_n || flush) begin
@@ -83,6 +86,7 @@ module prec_symbol_buffer (
         .reset_in_n    (reset_in_n),
         .flush         (flush),
         .accept_enable (accept_enable),
+        .accept_if_push(accept_if_push),
         .in_valid      (sym_valid),
         .in_ready      (sym_ready),
         .in_data       (sym_data),

@@ -1996,10 +1996,15 @@ module prec_cluster_tb;
     // a head accepts and discards more symbols than its buffer holds
     configure(32'h1, 32'h1, 32'h1, 32'd24, 1'b0, 0, 4);
     make_random_data(MAX_POSITIONS);
+    u_sym.longest_wait = 0;
     start_session(64, 300);
     wait_outputs(32, 20000);
     stop_session("with symbols at a head");
     if (u_sym.pending() != 0) fail($sformatf("%s: a head left %0d symbols untaken", test_name, u_sym.pending()));
+    if (u_sym.longest_wait != 0) begin
+      fail($sformatf("%s: a head kept a symbol waiting %0d cycles, where it takes one in every cycle",
+                     test_name, u_sym.longest_wait));
+    end
     abort_all();
 
     // a row loaded into a group in use gives each pass the old or the new row
@@ -2017,6 +2022,21 @@ module prec_cluster_tb;
     start_session(16, 0, 1'b1);
     wait_outputs(16, 20000);
     stop_session("with symbols taken before the start");
+
+    // the buffer of a tail holds exactly 128 symbols: with no start, 140
+    // offered back to back leave 12 waiting and sym_ready low
+    abort_all();
+    begin
+      int taken_before;
+      taken_before = u_sym.taken_count;
+      for (int p = 0; p < 140; p++) u_sym.push(random_symbol());
+      wait_cycles(600);
+      if (u_sym.taken_count - taken_before != 128 || sym_ready) begin
+        fail($sformatf("%s: a tail's buffer took %0d of 140 symbols with sym_ready %0b, where it holds 128",
+                       test_name, u_sym.taken_count - taken_before, sym_ready));
+      end
+    end
+    abort_all();
 
     // symbols left in the buffer at a stop are the first targets of the next start
     configure(32'h3, 32'h1, 32'h2, 32'd24, 1'b1, 0, 1);
