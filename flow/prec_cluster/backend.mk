@@ -27,7 +27,7 @@ export CLOCK_GATE_SPAN        = 50
 export HUNG_MACROS            = fake*
 
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = flow/scripts/clock_repair.tcl
+export POST_CTS_TCL           = flow/scripts/clock_taps.tcl
 export FUNC_SDC_FILE          = constraints/prec_cluster_func.sdc
 export SETUP_SLACK_MARGIN     = 20
 export HOLD_SLACK_MARGIN      = 15
