@@ -22,9 +22,13 @@ export PRE_CTS_TCL            = flow/scripts/clock_prepare.tcl
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
 export CLOCK_GATE_SPAN        = 50
 
-# The two symbol SRAMs come off the tree and are hung on it after. The
-# four nodes stay on it, balanced by the clock tree path of their views.
-export HUNG_MACROS            = fake*
+# Every macro comes off the tree until it is built: the two symbol SRAMs
+# and the four nodes. With the nodes on it, the tree builder put them on a
+# tree of their own with the clock gates and padded the register tree with
+# chains of up to 24 delay buffers (about 370 ps) to match it, so the core
+# registers sat at 620 to 920 ps (run 008). The SRAMs are hung on the
+# register tree by clock_repair.tcl, the nodes by clock_taps.tcl.
+export HUNG_MACROS            = *
 
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/scripts/clock_taps.tcl

@@ -11,10 +11,10 @@ set_wire_rc -clock -layer M5
 # ---------------------------------------------------------------------
 
 # The tree builder puts macros on a tree of their own and balances it only
-# coarsely against the registers. Every SRAM pin on a clock source net is
-# therefore disconnected here and hung on the register tree afterwards.
-# Hardened partitions stay on the tree, which balances them by the
-# insertion delay that their Liberty gives.
+# coarsely against the registers. Every clock pin of a macro that
+# HUNG_MACROS names is therefore disconnected here and hung on the
+# register tree afterwards: the SRAMs at each level, and at the top the
+# hardened partitions too (clock_taps.tcl).
 set block [ord::get_db_block]
 set clock_nets {}
 foreach clock [all_clocks] {

@@ -47,8 +47,11 @@ proc retap {pin_name target reach} {
   set instance_name [join [lrange [split $pin_name /] 0 end-1] /]
   set clock_pin [[$block findInst $instance_name] findITerm [lindex [split $pin_name /] end]]
 
+  # A pin that clock_prepare.tcl took off the tree has no net: it is
+  # connected to its tap here, and clock_repair.tcl leaves it alone.
   set removed 0
-  while {1} {
+  set hung    [expr {[$clock_pin getNet] eq "NULL"}]
+  while {!$hung} {
     set net    [$clock_pin getNet]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match *delaybuf* [[$driver getInst] getName]]} break
@@ -62,10 +65,19 @@ proc retap {pin_name target reach} {
     $clock_pin connect $feed
     incr removed
   }
-  if {[$clock_pin getNet] eq "NULL"} { $clock_pin connect $net }
+  if {!$hung && [$clock_pin getNet] eq "NULL"} { $clock_pin connect $net }
   estimate_parasitics -placement
 
-  set before [get_property [get_pins $pin_name] arrival_max_rise]
+  if {$hung} {
+    set before "no tree"
+    set keep {}
+    foreach entry $::macro_clock_pins {
+      if {"[lindex $entry 0]/[lindex $entry 1]" ne $pin_name} { lappend keep $entry }
+    }
+    set ::macro_clock_pins $keep
+  } else {
+    set before [format %.1f [get_property [get_pins $pin_name] arrival_max_rise]]
+  }
   lassign [place_of [get_pins $pin_name]] gx gy
   set best {}
   set pending [list [[[$block findBTerm clk] getNet] getName]]
@@ -94,10 +106,10 @@ proc retap {pin_name target reach} {
     utl::error FLW 845 "No free-running tree pin lies within $reach um of $pin_name."
   }
   lassign $best error tap_name tap_arrival away
-  $clock_pin disconnect
+  if {!$hung} { $clock_pin disconnect }
   $clock_pin connect [$block findNet $tap_name]
   estimate_parasitics -placement
-  utl::info FLW 846 [format "%s: %d delay buffers removed, moved from %.1f ps to %s (%.1f ps,\
+  utl::info FLW 846 [format "%s: %d delay buffers removed, moved from %s ps to %s (%.1f ps,\
     %.1f um away), aiming at %.1f ps." $pin_name $removed $before $tap_name $tap_arrival $away $target]
 }
 
