@@ -51,7 +51,7 @@ export DIVIDER_REACH          = 150
 # registers' mean.
 export PARTITION_MASTER       = prec_node
 export PARTITION_LIB          = $(NODE_VIEWS)/prec_node_slow.lib
-export PARTITION_REACH        = 80
+export PARTITION_REACH        = 120
 
 export CLOCK_LEAF_SLEW        = 45
 export CLOCK_LEAF_SPAN        = 40
