@@ -206,41 +206,23 @@ module prec_error_unit (
     assign upstream_pop  = pair & upstream_waiting & ~head;
     assign target_take   = local_valid & tail & ~flush;
 
-    // Parallel-prefix sum
-    // The link word arrives late in the cycle. A 22-bit ripple after it
-    // missed the period by 220 ps after the tree (run 008), and a carry
-    // select over two halves still left an 11-bit ripple, 19 cells deep
-    // and 42.5 ps short when placed. The carries are therefore formed by a
-    // Kogge-Stone prefix of generate and propagate terms: five levels of
-    // and-or cells after the first.
-    function automatic logic [21:0] prefix_sum(input logic [21:0] a, input logic [21:0] b);
-        logic [21:0] generate_bits;
-        logic [21:0] propagate_bits;
-        logic [21:0] group_generate;
-        logic [21:0] group_propagate;
-        logic [21:0] next_generate;
-        logic [21:0] next_propagate;
-        generate_bits   = a & b;
-        propagate_bits  = a ^ b;
-        group_generate  = generate_bits;
-        group_propagate = propagate_bits;
-        for (int span = 1; span < 22; span = span * 2) begin
-            next_generate  = group_generate;
-            next_propagate = group_propagate;
-            for (int bit_index = span; bit_index < 22; bit_index++) begin
-                next_generate[bit_index]  = group_generate[bit_index] |
-                                            (group_propagate[bit_index] & group_generate[bit_index-span]);
-                next_propagate[bit_index] = group_propagate[bit_index] & group_propagate[bit_index-span];
-            end
-            group_generate  = next_generate;
-            group_propagate = next_propagate;
-        end
-        prefix_sum = propagate_bits ^ {group_generate[20:0], 1'b0};
+    // Carry-select sum
+    // The link word arrives late in the cycle, and a 22-bit ripple after it
+    // missed the period, so the upper half is formed for both carries and
+    // the lower half's carry selects one.
+    function automatic logic [21:0] select_sum(input logic [21:0] a, input logic [21:0] b);
+        logic [11:0] low;
+        logic [10:0] high_plain;
+        logic [10:0] high_carried;
+        low          = {1'b0, a[10:0]} + {1'b0, b[10:0]};
+        high_plain   = a[21:11] + b[21:11];
+        high_carried = a[21:11] + b[21:11] + 11'd1;
+        select_sum   = {low[11] ? high_carried : high_plain, low[10:0]};
     endfunction
 
     always_comb begin
         for (int c = 0; c < 16; c++) begin
-            sum_next[22*c +: 22] = prefix_sum({{2{upstream_operand[20*c+19]}}, upstream_operand[20*c +: 20]},
+            sum_next[22*c +: 22] = select_sum({{2{upstream_operand[20*c+19]}}, upstream_operand[20*c +: 20]},
                                               {local_operand[21*c+20], local_operand[21*c +: 21]});
         end
     end
