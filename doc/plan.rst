@@ -187,10 +187,10 @@ Local sums arrive from node 3 in forward-pass order, and upstream sums from
 its partner arrives, and the operand that arrives second is added straight
 from its port register, so the sum register is the only register between
 ``chain_in`` and ``chain_out``. Because ``chain_in`` arrives 380 ps into the
-cycle, each 22-bit lane of that sum is a carry-select adder: the upper half
-is formed for both carries of the lower. A plain ripple was too slow (run
-008), and a Kogge-Stone prefix written out in gates was mapped deeper than
-the carry select (run 010). The tag of the local sum comes from a FIFO of
+cycle, each 22-bit lane of that sum is a carry-select adder of four blocks
+(6, 5, 5 and 6 bits), each upper block formed for both carries in. A plain
+ripple was too slow (run 008), and a Kogge-Stone prefix written out in
+gates was mapped deeper than the carry select (run 010). The tag of the local sum comes from a FIFO of
 issued forward passes and is compared with ``chain_in_tag`` in full.
 
 In the tail, the target of the subcarrier is read from the symbol buffer

@@ -207,17 +207,37 @@ module prec_error_unit (
     assign target_take   = local_valid & tail & ~flush;
 
     // Carry-select sum
-    // The link word arrives late in the cycle, and a 22-bit ripple after it
-    // missed the period, so the upper half is formed for both carries and
-    // the lower half's carry selects one.
+    // The link word arrives late in the cycle. A 22-bit ripple after it
+    // missed the period (run 008), and a select over two halves still left
+    // an 11-bit ripple, -42.5 ps when placed (run 010). The sum is therefore
+    // four blocks of 6, 5, 5 and 6 bits: the lowest ripples, each other is
+    // formed for both carries in, and the carries select from block to
+    // block.
     function automatic logic [21:0] select_sum(input logic [21:0] a, input logic [21:0] b);
-        logic [11:0] low;
-        logic [10:0] high_plain;
-        logic [10:0] high_carried;
-        low          = {1'b0, a[10:0]} + {1'b0, b[10:0]};
-        high_plain   = a[21:11] + b[21:11];
-        high_carried = a[21:11] + b[21:11] + 11'd1;
-        select_sum   = {low[11] ? high_carried : high_plain, low[10:0]};
+        logic [6:0] low;
+        logic [5:0] middle_plain;
+        logic [5:0] middle_carried;
+        logic [5:0] upper_plain;
+        logic [5:0] upper_carried;
+        logic [5:0] high_plain;
+        logic [5:0] high_carried;
+        logic       carry_6;
+        logic       carry_11;
+        logic       carry_16;
+        low            = {1'b0, a[5:0]} + {1'b0, b[5:0]};
+        middle_plain   = {1'b0, a[10:6]} + {1'b0, b[10:6]};
+        middle_carried = {1'b0, a[10:6]} + {1'b0, b[10:6]} + 6'd1;
+        upper_plain    = {1'b0, a[15:11]} + {1'b0, b[15:11]};
+        upper_carried  = {1'b0, a[15:11]} + {1'b0, b[15:11]} + 6'd1;
+        high_plain     = a[21:16] + b[21:16];
+        high_carried   = a[21:16] + b[21:16] + 6'd1;
+        carry_6        = low[6];
+        carry_11       = carry_6 ? middle_carried[5] : middle_plain[5];
+        carry_16       = carry_11 ? upper_carried[5] : upper_plain[5];
+        select_sum     = {carry_16 ? high_carried : high_plain,
+                          carry_11 ? upper_carried[4:0] : upper_plain[4:0],
+                          carry_6 ? middle_carried[4:0] : middle_plain[4:0],
+                          low[5:0]};
     endfunction
 
     always_comb begin
@@ -315,9 +335,19 @@ module prec_error_unit (
 
     assign error_load = tail ? (sum_valid_q & error_free & ~flush) : (downstream_word & ~flush);
 
+    // Local copy of the steps
+    // The sequencer's shadow copy stands away from the rounding logic, and
+    // the path from it missed setup by 65 ps after the tree (run 010). The
+    // copy lags the shadow copy by one cycle, and no error is formed in the
+    // first 16 cycles after a start, since every sum waits for a node pass.
+    logic [11:0] step_shift_q;
     logic [15:0] step_table;
 
-    assign step_table = {4'd0, step_shift};
+    always_ff @(posedge clk) begin
+        step_shift_q <= step_shift;
+    end
+
+    assign step_table = {4'd0, step_shift_q};
     assign step       = step_table[4*sum_tag_q[5:4] +: 4];
 
     always_comb begin

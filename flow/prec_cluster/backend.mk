@@ -46,12 +46,19 @@ export SRAM_CLOCK_WIRE        = 1.0
 export DIVIDER_GATE           = u_clock_divider/u_gate/u_cell
 export DIVIDER_REACH          = 150
 
-# Each node clock pin is moved to the tree pin that lands the middle of the
-# node's insertion delay, as its slow view gives it, on the core
-# registers' mean.
+# Clock gates whose registers sit more than the tolerance off the
+# free-running registers' mean move along the tree (clock_taps.tcl).
+export CLOCK_GATE_TOLERANCE   = 10
+export CLOCK_GATE_REACH       = 60
+
+# Each node clock pin gets a buffer of its own, fed from the tree point
+# whose measured arrival at the pin lands the middle of the node's
+# insertion delay, as its slow view gives it, on the core registers' mean.
 export PARTITION_MASTER       = prec_node
 export PARTITION_LIB          = $(NODE_VIEWS)/prec_node_slow.lib
-export PARTITION_REACH        = 120
+export PARTITION_REACH        = 220
+export PARTITION_TRIES        = 12
+export PARTITION_WIRE         = 0.4
 
 export CLOCK_LEAF_SLEW        = 45
 export CLOCK_LEAF_SPAN        = 40

@@ -2,10 +2,12 @@
 # clock_taps.tcl   the top's clock taps, then clock_repair.tcl
 # ---------------------------------------------------------------------
 
-# The top's post-tree hook. It moves the divider's clock gate and each
-# partition's clock pin to the tree pin that balances them, releases the
-# cells fixed ahead of global placement, and then runs the common repair
-# script, which hangs the SRAMs on the register tree and repairs timing.
+# The top's post-tree hook. It moves the clock gates and the divider's
+# gate to the tree points that balance their registers with the
+# free-running ones, hangs each partition's clock pin on a buffer of its
+# own, releases the cells fixed ahead of global placement, and then runs
+# the common repair script, which hangs the SRAMs on the register tree and
+# repairs timing.
 
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
@@ -22,8 +24,41 @@ proc place_of {pin} {
 }
 
 # ---------------------------------------------------------------------
-# Divided clock and partition taps
+# The free-running tree
 # ---------------------------------------------------------------------
+
+# Pins of the free-running tree below the clk port, through buffers: each
+# as {net x y arrival}, and the mean arrival at the registers that it
+# clocks directly (clock gates, dummy loads and macros left out).
+proc free_tree {} {
+  set block [ord::get_db_block]
+  set points   {}
+  set arrivals {}
+  set pending [list [[[$block findBTerm clk] getNet] getName]]
+  set seen {}
+  while {[llength $pending]} {
+    set pending [lassign $pending name]
+    if {[dict exists $seen $name]} continue
+    dict set seen $name 1
+    foreach pin [get_pins -quiet -of_objects [get_nets $name]] {
+      lassign [place_of $pin] x y
+      set arrival [get_property $pin arrival_max_rise]
+      lappend points [list $name $x $y $arrival]
+      if {[get_property $pin direction] ne "input"} continue
+      set cell [$pin instance]
+      set master [get_property $cell ref_name]
+      if {[string match BUF* $master]} {
+        set output [sta::sta_to_db_pin [get_pins -of_objects $cell -filter "direction==output"]]
+        if {[$output getNet] ne "NULL"} { lappend pending [[$output getNet] getName] }
+      } elseif {![string match ICG* $master] && ![string match INV* $master]
+                && ![string match clkload* [get_full_name $cell]]
+                && ![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+        lappend arrivals $arrival
+      }
+    }
+  }
+  list $points [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
 
 # Mean slow arrival at the register clock pins of a clock, clock gates
 # and macros left out
@@ -38,80 +73,131 @@ proc mean_arrival {clock} {
   expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
 }
 
-# Move a clock pin to the free-running tree pin within reach whose arrival
-# is nearest the target, each micron counting SRAM_CLOCK_WIRE ps. Delay
-# buffers that the tree builder put ahead of the pin go first.
-proc retap {pin_name target reach} {
-  set block [ord::get_db_block]
-  lassign [split $pin_name /] instance_name
-  set instance_name [join [lrange [split $pin_name /] 0 end-1] /]
-  set clock_pin [[$block findInst $instance_name] findITerm [lindex [split $pin_name /] end]]
+# Mean arrival at the registers below a clock gate, through buffers
+proc gated_mean {gate} {
+  set arrivals {}
+  set pending [list [get_nets -of_objects [get_pins $gate/GCLK]]]
+  set seen {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set name [get_full_name $net]
+    if {[dict exists $seen $name]} continue
+    dict set seen $name 1
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      set cell [$pin instance]
+      if {[string match BUF* [get_property $cell ref_name]]} {
+        set output [get_pins -of_objects $cell -filter "direction==output"]
+        if {[[sta::sta_to_db_pin $output] getNet] ne "NULL"} {
+          lappend pending [get_nets -of_objects $output]
+        }
+      } elseif {![string match INV* [get_property $cell ref_name]]
+                && ![string match clkload* [get_full_name $cell]]} {
+        lappend arrivals [get_property $pin arrival_max_rise]
+      }
+    }
+  }
+  if {![llength $arrivals]} { return "" }
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
 
-  # A pin that clock_prepare.tcl took off the tree has no net: it is
-  # connected to its tap here, and clock_repair.tcl leaves it alone.
+# The tree point within reach whose arrival is nearest the target, each
+# micron counting SRAM_CLOCK_WIRE ps: {error net arrival away}
+proc best_tap {points gx gy target reach} {
+  set block [ord::get_db_block]
+  set best {}
+  foreach point $points {
+    lassign $point name x y arrival
+    set away [distance $x $y $gx $gy]
+    if {$away > $reach} continue
+    # a delay buffer's net may have gone with an earlier move
+    if {[$block findNet $name] eq "NULL"} continue
+    set error [expr {abs($arrival - $target) + $::env(SRAM_CLOCK_WIRE) * $away}]
+    if {$best eq "" || $error < [lindex $best 0]} {
+      set best [list $error $name $arrival $away]
+    }
+  }
+  return $best
+}
+
+# Delay buffers that the tree builder put ahead of a clock pin are removed
+# and the pin joins the net ahead of them.
+proc strip_delay_buffers {clock_pin} {
   set removed 0
-  set hung    [expr {[$clock_pin getNet] eq "NULL"}]
-  while {!$hung} {
+  while {1} {
     set net    [$clock_pin getNet]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match *delaybuf* [[$driver getInst] getName]]} break
     set buffer [$driver getInst]
     set feed   [[$buffer findITerm A] getNet]
     $clock_pin disconnect
-    if {[$net getITermCount] > 1} break
+    if {[$net getITermCount] > 1} {
+      $clock_pin connect $feed
+      incr removed
+      break
+    }
     foreach term [$buffer getITerms] { $term disconnect }
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $net
     $clock_pin connect $feed
     incr removed
   }
-  if {!$hung && [$clock_pin getNet] eq "NULL"} { $clock_pin connect $net }
-  estimate_parasitics -placement
+  return $removed
+}
 
-  if {$hung} {
-    set before "no tree"
-    set keep {}
-    foreach entry $::macro_clock_pins {
-      if {"[lindex $entry 0]/[lindex $entry 1]" ne $pin_name} { lappend keep $entry }
-    }
-    set ::macro_clock_pins $keep
-  } else {
-    set before [format %.1f [get_property [get_pins $pin_name] arrival_max_rise]]
-  }
+# Move a clock pin that is on the tree to the free-running tree point
+# within reach whose arrival is nearest the target.
+proc retap {points pin_name target reach} {
+  set block [ord::get_db_block]
+  set instance_name [join [lrange [split $pin_name /] 0 end-1] /]
+  set clock_pin [[$block findInst $instance_name] findITerm [lindex [split $pin_name /] end]]
+  set before  [get_property [get_pins $pin_name] arrival_max_rise]
+  set removed [strip_delay_buffers $clock_pin]
   lassign [place_of [get_pins $pin_name]] gx gy
-  set best {}
-  set pending [list [[[$block findBTerm clk] getNet] getName]]
-  set seen {}
-  while {[llength $pending]} {
-    set pending [lassign $pending name]
-    if {[dict exists $seen $name]} continue
-    dict set seen $name 1
-    foreach pin [get_pins -quiet -of_objects [get_nets $name]] {
-      lassign [place_of $pin] x y
-      set away [distance $x $y $gx $gy]
-      if {$away <= $reach} {
-        set error [expr {abs([get_property $pin arrival_max_rise] - $target) + $::env(SRAM_CLOCK_WIRE) * $away}]
-        if {$best eq "" || $error < [lindex $best 0]} {
-          set best [list $error $name [get_property $pin arrival_max_rise] $away]
-        }
-      }
-      if {[get_property $pin direction] ne "input"} continue
-      set cell [$pin instance]
-      if {![string match BUF* [get_property $cell ref_name]]} continue
-      set output [sta::sta_to_db_pin [get_pins -of_objects $cell -filter "direction==output"]]
-      if {[$output getNet] ne "NULL"} { lappend pending [[$output getNet] getName] }
-    }
-  }
+  set best [best_tap $points $gx $gy $target $reach]
   if {$best eq ""} {
     utl::error FLW 845 "No free-running tree pin lies within $reach um of $pin_name."
   }
   lassign $best error tap_name tap_arrival away
-  if {!$hung} { $clock_pin disconnect }
+  $clock_pin disconnect
   $clock_pin connect [$block findNet $tap_name]
-  estimate_parasitics -placement
-  utl::info FLW 846 [format "%s: %d delay buffers removed, moved from %s ps to %s (%.1f ps,\
+  utl::info FLW 846 [format "%s: %d delay buffers removed, moved from %.1f ps to %s (%.1f ps,\
     %.1f um away), aiming at %.1f ps." $pin_name $removed $before $tap_name $tap_arrival $away $target]
 }
+
+# ---------------------------------------------------------------------
+# Clock gates
+# ---------------------------------------------------------------------
+
+# The tree builder puts the clock gates on a tree of its own and pads the
+# register tree with delay buffers to match its estimate of the gated
+# branches. In run 010 the gated registers came out up to 117 ps before
+# the free-running ones (a broadcast register at 474 ps against a
+# sequencer register at 591 ps, -108.8 ps of setup). Each gate whose
+# registers' mean is more than CLOCK_GATE_TOLERANCE ps off the
+# free-running registers' mean moves to the tree point that shifts it by
+# the difference. The divider's gate is left to the clk_axi step below.
+estimate_parasitics -placement
+lassign [free_tree] points free_mean
+set moved 0
+foreach instance [$block getInsts] {
+  if {![string match ICG* [[$instance getMaster] getName]]} continue
+  set gate [$instance getName]
+  if {[info exists ::env(DIVIDER_GATE)] && $gate eq $::env(DIVIDER_GATE)} continue
+  set mean [gated_mean $gate]
+  if {$mean eq ""} continue
+  set shift [expr {$free_mean - $mean}]
+  if {abs($shift) <= $::env(CLOCK_GATE_TOLERANCE)} continue
+  retap $points $gate/CLK [expr {[get_property [get_pins $gate/CLK] arrival_max_rise] + $shift}] \
+    $::env(CLOCK_GATE_REACH)
+  incr moved
+}
+estimate_parasitics -placement
+utl::info FLW 849 [format "%d clock gates moved towards the free-running mean of %.1f ps." \
+  $moved $free_mean]
+
+# ---------------------------------------------------------------------
+# Divided clock
+# ---------------------------------------------------------------------
 
 # The tree builder pads the divider's clock gate with a chain of delay
 # buffers, and clk_axi then reached its registers 570 ps after the core
@@ -119,18 +205,29 @@ proc retap {pin_name target reach} {
 # clk_core to clk_axi paths and setup misses of 430 ps back. The gate is
 # moved so that the clk_axi registers' mean meets the clk_core mean.
 if {[info exists ::env(DIVIDER_GATE)]} {
-  estimate_parasitics -placement
+  lassign [free_tree] points free_mean
   set gate_pin "$::env(DIVIDER_GATE)/CLK"
   set shift [expr {[mean_arrival clk_axi] - [mean_arrival clk_core]}]
-  retap $gate_pin [expr {[get_property [get_pins $gate_pin] arrival_max_rise] - $shift}] $::env(DIVIDER_REACH)
+  retap $points $gate_pin [expr {[get_property [get_pins $gate_pin] arrival_max_rise] - $shift}] \
+    $::env(DIVIDER_REACH)
+  estimate_parasitics -placement
   utl::info FLW 847 [format "clk_axi mean %.1f ps, clk_core mean %.1f ps." \
     [mean_arrival clk_axi] [mean_arrival clk_core]]
 }
 
-# The tree builder clocked the nodes 370 ps before the top's registers,
-# against a node insertion delay of 128 to 238 ps, and top to node paths
-# missed setup by up to 290 ps. Each node clock pin moves to the tree pin
-# that lands the middle of its insertion delay on the core registers' mean.
+# ---------------------------------------------------------------------
+# Partitions
+# ---------------------------------------------------------------------
+
+# Each node clock pin comes off the tree in clock_prepare.tcl. It is
+# driven here by a buffer of its own beside the pin, and that buffer's
+# input is tried on the PARTITION_TRIES tree points whose arrival, plus a
+# buffer stage and PARTITION_WIRE ps a micron, lands nearest the target:
+# the core registers' mean less the middle of the node's insertion delay
+# as its slow view gives it. The point whose measured arrival at the node
+# pin lands nearest wins. In run 010 a pin tapped straight from a point
+# 40 um away arrived 163 ps after that point, and with a buffer and points
+# within 80 um the nodes still came 12 to 134 ps late.
 if {[info exists ::env(PARTITION_LIB)]} {
   set source [open $::env(PARTITION_LIB)]
   set text [read $source]
@@ -144,13 +241,82 @@ if {[info exists ::env(PARTITION_LIB)]} {
     lappend latencies $value
   }
   set insertion [expr {([lindex $latencies 0] + [lindex $latencies 1]) / 2.0}]
-  set core_mean [mean_arrival clk_core]
+  set target [expr {[mean_arrival clk_core] - $insertion}]
+  set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [free_tree] points free_mean
+
   foreach instance [$block getInsts] {
     if {![string match $::env(PARTITION_MASTER) [[$instance getMaster] getName]]} continue
-    retap "[$instance getName]/clk" [expr {$core_mean - $insertion}] $::env(PARTITION_REACH)
-  }
-}
+    set name [$instance getName]
+    set clock_pin [$instance findITerm clk]
+    if {[$clock_pin getNet] ne "NULL"} {
+      utl::error FLW 850 "$name/clk is on the tree; HUNG_MACROS must name $::env(PARTITION_MASTER)."
+    }
+    set keep {}
+    foreach entry $::macro_clock_pins {
+      if {[lindex $entry 0] ne $name} { lappend keep $entry }
+    }
+    set ::macro_clock_pins $keep
 
+    # The buffer stands 3 um outside the edge nearest the pin.
+    lassign [$clock_pin getAvgXY] found px py
+    set box [$instance getBBox]
+    set gaps [list [expr {$px - [$box xMin]}] [expr {[$box xMax] - $px}] \
+                   [expr {$py - [$box yMin]}] [expr {[$box yMax] - $py}]]
+    set side [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
+    set step [expr {round(3.0 * $dbu)}]
+    switch $side {
+      0 { set bx [expr {[$box xMin] - $step}]; set by $py }
+      1 { set bx [expr {[$box xMax] + $step}]; set by $py }
+      2 { set bx $px; set by [expr {[$box yMin] - $step}] }
+      3 { set bx $px; set by [expr {[$box yMax] + $step}] }
+    }
+    set buffer [odb::dbInst_create $block $buffer_master partition_clock_buffer_$name]
+    $buffer setLocation $bx $by
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block partition_clock_$name]
+    $branch setSigType CLOCK
+    [$buffer findITerm Y] connect $branch
+    $clock_pin connect $branch
+    global_connect
+
+    # Candidates: the nearest in arrival, one a net
+    set bxu [expr {$bx / double($dbu)}]
+    set byu [expr {$by / double($dbu)}]
+    set ranked {}
+    foreach point $points {
+      lassign $point net x y arrival
+      set away [distance $x $y $bxu $byu]
+      if {$away > $::env(PARTITION_REACH)} continue
+      lappend ranked [list [expr {abs($arrival + $::env(SRAM_CLOCK_STAGE) \
+        + $::env(PARTITION_WIRE) * $away - $target)}] $net $away]
+    }
+    set tried {}
+    set best {}
+    foreach candidate [lsort -real -index 0 $ranked] {
+      lassign $candidate error net away
+      if {[dict exists $tried $net] || [$block findNet $net] eq "NULL"} continue
+      if {[dict size $tried] >= $::env(PARTITION_TRIES)} break
+      [$buffer findITerm A] connect [$block findNet $net]
+      estimate_parasitics -placement
+      set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+      dict set tried $net $arrival
+      [$buffer findITerm A] disconnect
+      if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+        set best [list $net $arrival $away]
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 851 "No free-running tree pin lies within $::env(PARTITION_REACH) um of $name/clk."
+    }
+    lassign $best net arrival away
+    [$buffer findITerm A] connect [$block findNet $net]
+    utl::info FLW 852 [format "%s/clk: buffered from %s (%.1f um away), %.1f ps at the pin,\
+      aiming at %.1f ps; %d points tried." $name $net $away $arrival $target [dict size $tried]]
+  }
+  estimate_parasitics -placement
+}
 
 # Cells fixed ahead of global placement (the reset synchronizer and the
 # symbol slice's handshake registers) are released, so that repair may
