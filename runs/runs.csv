@@ -13,3 +13,9 @@ cluster-place-4,2026-12-24,prec_cluster,detailed placement,-86.3,-8876.9,,,,,9bf
 cluster-place-5,2026-12-24,prec_cluster,detailed placement,-83.7,-850.4,,,,,1782d67,008_cluster_placement_and_tree.rst
 cluster-cts-1,2026-12-24,prec_cluster,clock tree (repaired),-180.8,-16314.9,14.6,,,,1782d67,008_cluster_placement_and_tree.rst
 cluster-grt-1,2026-12-24,prec_cluster,global route,-222.4,-32344.0,,0,,,c966289,009_cluster_route.rst
+cluster-place-6,2026-12-24,prec_cluster,detailed placement,-42.5,-607.7,-4.3,,,,c201b94,010_cluster_rebuild.rst
+cluster-place-7,2026-12-24,prec_cluster,detailed placement,-112.2,-2132.9,-4.4,,,,2e83caa,010_cluster_rebuild.rst
+cluster-place-8,2026-12-24,prec_cluster,detailed placement,-39.0,-307.2,-4.9,,,,216dc96 with the four-block sum of 97c0fc8 uncommitted,010_cluster_rebuild.rst
+cluster-cts-2,2026-12-24,prec_cluster,clock tree (repaired),-231.2,-60480.6,14.5,,,,216dc96,010_cluster_rebuild.rst
+cluster-cts-3,2026-12-24,prec_cluster,clock tree (repaired),-182.7,-31744.1,14.2,,,,216dc96 with the clock hook of 97c0fc8 (reach 80 um) uncommitted,010_cluster_rebuild.rst
+cluster-cts-4,2026-12-24,prec_cluster,clock tree (repaired),-91.4,-4391.5,13.9,,,,97c0fc8,010_cluster_rebuild.rst
