@@ -63,8 +63,11 @@ placement of commit 216dc96.
 The build of commit 97c0fc8 lets the node buffers reach points up to 220
 um away, ranked with 0.4 ps a micron of wire, and gives the error unit a
 registered copy of the steps beside its rounding logic, with the
-four-block chain sum. It placed at -16.7 ps (TNS -30.4 ps, the placement
-repair's own report). After the tree and its repairs::
+four-block chain sum. Its synthesis counts 32,097 cells (``signoff run
+--only size``), and it placed at -16.6 ps, TNS -35.8 ps and worst hold
+-3.8 ps with ideal clocks (``report_timing.tcl``; the worst path is
+``chain_in_data[125]`` to ``sum_q[152]``, 17 cells). After the tree and
+its repairs::
 
     worst slack max -91.4
     tns max -4391.5

@@ -18,4 +18,5 @@ cluster-place-7,2026-12-24,prec_cluster,detailed placement,-112.2,-2132.9,-4.4,,
 cluster-place-8,2026-12-24,prec_cluster,detailed placement,-39.0,-307.2,-4.9,,,,216dc96 with the four-block sum of 97c0fc8 uncommitted,010_cluster_rebuild.rst
 cluster-cts-2,2026-12-24,prec_cluster,clock tree (repaired),-231.2,-60480.6,14.5,,,,216dc96,010_cluster_rebuild.rst
 cluster-cts-3,2026-12-24,prec_cluster,clock tree (repaired),-182.7,-31744.1,14.2,,,,216dc96 with the clock hook of 97c0fc8 (reach 80 um) uncommitted,010_cluster_rebuild.rst
+cluster-place-9,2026-12-24,prec_cluster,detailed placement,-16.6,-35.8,-3.8,,,,97c0fc8,010_cluster_rebuild.rst
 cluster-cts-4,2026-12-24,prec_cluster,clock tree (repaired),-91.4,-4391.5,13.9,,,,97c0fc8,010_cluster_rebuild.rst
