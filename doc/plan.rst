@@ -378,3 +378,19 @@ period plus 150 ps.
 Static IR drop is shared between the levels, 1.0% in a node and 2.0% in the
 top, because their drops add. The SRAMs are counted at 3.0 mW a 256x128,
 1.8 mW a 256x64 and 1.0 mW a 64x64.
+
+8. RTL Freeze
+=============
+
+The RTL is frozen at commit 97c0fc8: the RTL of both levels as built by the
+node's run 007 and the top's run 010 and routed from them. The node's RTL
+has not changed since commit 755e95e. Any later change to the RTL or to a
+test is made as an ECO: a patch under ``eco/`` that make applies to a copy,
+with a script on the routed database and a sign-off configuration of its
+own, so that make still rebuilds the frozen design.
+
+The outline is fixed with it, as section 6.2 gives it: the die is the L
+with vertices (0, 0), (464.148, 0), (464.148, 190.416), (232.074, 190.416),
+(232.074, 380.832) and (0, 380.832) um, bounding box 0, 0 to 464.148,
+380.832 um, the notch the northeast quarter from (232.074, 190.416); the
+node partition is 142.02 by 154.44 um.
