@@ -142,12 +142,17 @@ $(CLUSTER_STAMPS)/route: $(CLUSTER_GRT) FORCE
 $(CLUSTER_ROUTED): $(CLUSTER_STAMPS)/route
 	$(CLUSTER_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Extraction, final report and GDS, with the routed node's layout
+# Extraction, final report and GDS, with the routed node's layout. The
+# final report's hook is named here rather than in backend.mk, whose
+# content the stamps of the tree and routing stages hash.
+CLUSTER_FINAL_HOOK := flow/scripts/final_prepare.tcl
+
 $(CLUSTER_STAMPS)/final: $(CLUSTER_ROUTED) $(NODE_FINAL) FORCE
-	$(call stamp,$^ $(CLUSTER_CONFIG) $(CLUSTER_BACKEND) $(CLUSTER_ROUTE) flow/prec_cluster/layer_rc.tcl,$(CLUSTER_SETTINGS))
+	$(call stamp,$^ $(CLUSTER_CONFIG) $(CLUSTER_BACKEND) $(CLUSTER_ROUTE) flow/prec_cluster/layer_rc.tcl \
+	  $(CLUSTER_FINAL_HOOK),$(CLUSTER_SETTINGS))
 
 $(CLUSTER_FINAL): $(CLUSTER_STAMPS)/final
-	$(CLUSTER_ROUTE_ORFS) do-finish do-gds
+	$(CLUSTER_ROUTE_ORFS) PRE_FINAL_REPORT_TCL=$(CLUSTER_FINAL_HOOK) do-finish do-gds
 
 # ---------------------------------------------------------------------
 # Reports
