@@ -621,14 +621,15 @@ def module_text(library, text, module, edits, kept):
 def write_sources(library, netlists, texts, owners, modules, edits, kept, work):
     sources = []
     cells = set()
-    for path in netlists:
+    for index, path in enumerate(netlists):
         names = owners[path]
         if kept is None and not any(owner in names for owner, _ in edits):
             sources.append(path)
             for name in names:
                 cells.update(instance.cell for instance in modules[name].instances.values())
             continue
-        target = os.path.join(work, os.path.basename(path).replace(".v", "_shift.v"))
+        # the levels' netlists may share a file name (6_final.v)
+        target = os.path.join(work, "{}_{}".format(index, os.path.basename(path).replace(".v", "_shift.v")))
         with open(target, "w") as handle:
             handle.write("// {} {} for the shift simulation, written by scan_shift.py\n".format(
                 "Shift cone of" if kept is not None else "Copy of", path))
