@@ -20,3 +20,5 @@ cluster-cts-2,2026-12-24,prec_cluster,clock tree (repaired),-231.2,-60480.6,14.5
 cluster-cts-3,2026-12-24,prec_cluster,clock tree (repaired),-182.7,-31744.1,14.2,,,,216dc96 with the clock hook of 97c0fc8 (reach 80 um) uncommitted,010_cluster_rebuild.rst
 cluster-place-9,2026-12-24,prec_cluster,detailed placement,-16.6,-35.8,-3.8,,,,97c0fc8,010_cluster_rebuild.rst
 cluster-cts-4,2026-12-24,prec_cluster,clock tree (repaired),-91.4,-4391.5,13.9,,,,97c0fc8,010_cluster_rebuild.rst
+cluster-grt-2,2026-12-24,prec_cluster,global route,-132.0,-8584.6,,0,,,97c0fc8,011_cluster_first_signoff.rst
+cluster-route-1,2026-12-24,prec_cluster,final (sign-off),-165.2,,-153.2,0,540 (2 rules),6840.5,97c0fc8,011_cluster_first_signoff.rst
