@@ -9,20 +9,20 @@ to 128 antennas. The cluster is four identical node partitions (`prec_node`,
 built in ASAP7 at 1.06 GHz (943 ps) with OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
-![Top after global route on the L: four nodes (blue), the symbol SRAMs (orange) and the top cells in the strip, spine and channels](runs/prec_cluster_placed.png)
+![Routed top on the L: four nodes (blue), the symbol SRAMs (orange) and the top cells in the strip, spine and channels](runs/prec_cluster_routed.png)
 
 ![Routed node partition: routing metal M2 to M6 over the four channel SRAMs and the state store](runs/prec_node_routed.png)
 
-**Status: not signed off.** The node partition is routed and has been
-through a full sign-off run, which reads SIGNOFF OPEN: 23 checks pass, and
-the misses of ir, slack (hold), clocks and electrical are listed in
-`signoff/pending` (run 007, commit 755e95e). The top is placed and taken
-through its clock tree and global route on the routed node's views, with
-no overflow (runs 008 and 009). It still misses setup: -83.7 ps placed,
--180.8 ps after the tree, on the chain sum and the symbol handshake. A
-carry-select chain sum has landed since (commit 14fc382) but has not been
-placed. The top is not yet routed in detail or signed off, and RTL freeze
-has not been declared.
+**Status: not signed off.** Both levels are routed to GDS and have been
+through a full sign-off run. The node reads SIGNOFF OPEN (run 007, commit
+755e95e): 23 checks pass, and its misses of ir, slack (hold), clocks and
+electrical are listed in `signoff/pending`. The top reads SIGNOFF FAIL
+(run 011, commit 97c0fc8, finished with the final-report hook of the commit after it): 20
+checks pass, and its misses of slack, clocks, electrical, ir, drc,
+structure, equiv, rtl and levels are listed in `signoff/pending`. The top
+misses setup by 165.2 ps at SS and hold at every corner (repaired at the
+slow corner only). RTL freeze is declared at commit 97c0fc8 (doc/plan.rst,
+section 8): later RTL or test changes are ECO patches.
 
 ## Targets and results
 
@@ -31,19 +31,21 @@ measured so far, with the run that made it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 943 ps | node routed: sign-off setup +3.1 ps at SS; top placed: WNS -83.7 ps (chain_in adder, sym_valid), not met | run 007 (755e95e); run 008 (1782d67) |
-| Hold at FF | met | node: -3.5 ps on one endpoint (listed) | run 007 |
+| Core clock, slow corner | 943 ps | node: sign-off setup +3.1 ps at SS; top: placed -16.6 ps, sign-off setup -165.2 ps at SS (listed) | run 007 (755e95e); runs 010, 011 (97c0fc8) |
+| Hold at FF | met | node -3.5 ps on one endpoint; top -152.5 ps, 981 endpoints (listed, for the hold ECO) | runs 007, 011 |
 | Throughput | 32 cycles a subcarrier-iteration | 32 | bench `workload`, sign-off bench check |
 | Round trip, head of four chips | at most 14 cycles | 13 (middle 12 and 11, tail 10, single 7) | bench `roles` runs |
-| Cells | about 124,000 | 43,121 a node and 32,495 top at first synthesis (about 205,000) | runs 001, 007 |
-| Partition utilization | 52% at start | node 52% at floorplan, 58.4% routed | `make node-area`, run 007 |
-| SLVT share | at most 25% of cells | node 1.9%; top 26.4% when mapped freely, now kept out of mapping | `make node-area`, run 008 |
-| Hold buffers | under 10% of cell area | node 5.6%; top 3,404 buffers after the tree, not yet measured as area | `make node-area`, run 007; run 008 |
-| Spine wiring (review finding 6) | global route without overflow | no overflow; worst cut 685 nets (63% of tracks) at the notch corner | run 009 |
-| Port register skew | at most 5% of the period | node 61 ps against 47 ps, listed | run 007 |
+| Cells | about 124,000 | 43,121 a node and 32,097 top at synthesis (about 204,600) | runs 007, 010 |
+| Partition utilization | 52% at start | node 52% at floorplan, 58.4% routed; the L 73.6% with macros | `make node-area`, `make cluster-area`, runs 007, 011 |
+| SLVT share | at most 25% of cells | node 1.9%, top 7.57% | `make node-area`, `make cluster-area`, runs 007, 011 |
+| Hold buffers | under 10% of cell area | node 5.6%, top 4.02% | `make node-area`, `make cluster-area`, runs 007, 011 |
+| Spine wiring (review finding 6) | global route without overflow | no overflow; worst cut 679 nets (about 62% of tracks) at the notch corner | run 011 |
+| Port register skew | at most 5% of the period | node 61 ps, top 228 ps against 47 ps, listed | runs 007, 011 |
 | Clock pin slew | 60 ps at TT | node 80.5 ps on 13 pins, listed | run 007 |
-| IR drop | node 1% | node 1.07% VDD, 1.24% VSS, listed | run 007 |
-| DRC, LVS | clean | node clean | run 007 |
+| IR drop | node 1%, top 2% | node 1.07% VDD, 1.24% VSS; top 5.10% VDD, 8.05% VSS, listed | runs 007, 011 |
+| DRC, LVS | clean | node clean; top LVS clean, DRC 540 markers in 2 rules of its power grid, listed | runs 007, 011 |
+| Flat timing across the hierarchy | met | func slow setup -175.7 ps, hold -103.2 ps slow and -142.4 ps fast; listed | `make flat-timing`, run 011 |
+| Scan shift, every chain | passes | node 8 chains (run 007), top 8 chains (run 011) | `make node-scan-shift`, `make cluster-scan-shift` |
 | Coverage | 90% lines and branches | cluster 100% / 99.5%, node 100% / 99.1% (in CI) | sign-off coverage check |
 | Mutants | 26 of 30, 14 of 20 | passed at both levels | sign-off mutants check |
 | ECO revision (10 ps hold, 140 ps transition) | met | not yet started | |
