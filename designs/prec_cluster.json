@@ -17,6 +17,8 @@
     "rtl/prec_clock_divider.sv",
     "rtl/prec_port_slice.sv",
     "rtl/prec_branch_bank.sv",
+    "rtl/prec_link_sender.sv",
+    "rtl/prec_link_receiver.sv",
     "rtl/prec_channel_distributor.sv",
     "rtl/prec_sram_256x64.sv",
     "rtl/prec_symbol_buffer.sv",

@@ -236,6 +236,21 @@ table gives the fix and the run or test that covers it.
      - Closure changes go in ``rtl/`` with their reason; ``eco/`` is for
        the ECO revision and after release.
      - The plan's section on the RTL freeze.
+   * - 25
+     - With node 3's slice fixed above its pins, the link to it carried
+       combinational control both ways: the abort copy through the row
+       select to the slice's gate enables, and the slice's ready through
+       the row select to the port slice's gate enables (-241.1 ps and
+       -111.5 ps after the tree, run 013).
+     - high
+     - A credit-counted link with a register at each end: the ready for
+       node 3 comes from the sender's credit count, the receiver captures
+       each word in a register without an enable, and its credits return
+       from a register. Five entries cover the five-cycle credit loop.
+     - Bench (bursts of five rows to node 3 with no wait for
+       ``chl_ready``, rows dealt in turn while passes run, quiet outputs
+       during aborts); top slack after the tree. No bench run aborts with
+       channel rows in flight, which the interface allows to be lost.
 
 4. Checked and Found Sound
 ==========================

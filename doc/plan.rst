@@ -210,7 +210,12 @@ registers directly, because both clocks come from one tree and every path
 between them is timed. The channel-load distributor takes ``chl_node`` to
 select a node, and every cluster port has its register in the top close to
 its pins. Node 3 stands a die's height from the channel-load pins, so its
-rows pass a second two-entry slice beside it, which an abort empties.
+rows cross a credit-counted link: a sender beside the port register, which
+forms the ready from its credit count, and a receiver above node 3's pins
+with a capture register and five entries, which returns a credit a cycle
+from a register. Every wire of the link runs from a register to a
+register. An abort empties both ends, from copies of the abort state
+loaded at the same edges.
 
 4. Round Trip
 =============

@@ -78,27 +78,50 @@ module prec_channel_distributor (
     assign node_addr       = row[137:128];
     assign node_data       = row[127:0];
 
-    // Node 3 branch
-    // Node 3 lies across the west leg, a die's height from the port
-    // register, so its branch has a slice of its own with a registered
-    // ready, which stands near the node. A row in this slice when an abort
-    // starts is discarded, as the interface allows for a row in flight.
-    prec_port_slice #(
-        .WIDTH       (138),
-        .PORT_INPUT  (1'b0),
-        .PORT_OUTPUT (1'b0)
-    ) u_node3_slice (
-        .clk           (clk),
-        .reset_in_n    (reset_in_n),
-        .flush         (hold),
-        .accept_enable (1'b1),
-        .accept_if_push(1'b1),
-        .in_valid      (select[3]),
-        .in_ready      (node3_in_ready),
-        .in_data       (row[137:0]),
-        .out_valid     (node_valid[3]),
-        .out_ready     (node_ready[3]),
-        .out_data      ({node3_addr, node3_data})
+    // Node 3 link
+    // Node 3 lies across the west leg, and its load pins face the cap,
+    // 330 um or more of routing from the port register. The rows cross
+    // that distance on a credit-counted link with a register at each
+    // end: the sender stands by the port register and forms the ready
+    // from its credit count, and the receiver stands above node 3's pins
+    // and drives them from registers. No combinational path crosses the
+    // link. Rows on the link or in the receiver when an abort starts are
+    // discarded, as the interface allows for rows in flight; the rows in
+    // the port register wait, as for the other nodes.
+    localparam int NODE3_DEPTH = 5;
+
+    logic         node3_link_valid;
+    logic [137:0] node3_link_data;
+    logic         node3_link_credit;
+
+    prec_link_sender #(
+        .WIDTH (138),
+        .DEPTH (NODE3_DEPTH)
+    ) u_node3_sender (
+        .clk         (clk),
+        .reset_in_n  (reset_in_n),
+        .flush       (hold),
+        .in_valid    (select[3]),
+        .in_ready    (node3_in_ready),
+        .in_data     (row[137:0]),
+        .link_valid  (node3_link_valid),
+        .link_data   (node3_link_data),
+        .link_credit (node3_link_credit)
+    );
+
+    prec_link_receiver #(
+        .WIDTH (138),
+        .DEPTH (NODE3_DEPTH)
+    ) u_node3_receiver (
+        .clk         (clk),
+        .reset_in_n  (reset_in_n),
+        .flush_next  (hold_next),
+        .link_valid  (node3_link_valid),
+        .link_data   (node3_link_data),
+        .link_credit (node3_link_credit),
+        .out_valid   (node_valid[3]),
+        .out_ready   (node_ready[3]),
+        .out_data    ({node3_addr, node3_data})
     );
 
 endmodule

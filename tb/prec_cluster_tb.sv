@@ -1526,9 +1526,10 @@ module prec_cluster_tb;
 
   // Short bursts of rows, each after 24 cycles in which no row was taken,
   // so that every row before it has been written. The node takes the
-  // first row at once, and the rows behind it fit in the path's slices:
-  // two for nodes 0 to 2 (the port register) and four for node 3 (its
-  // branch slice as well), so no row of a burst waits for chl_ready.
+  // first row at once, and the rows behind it fit in the path's
+  // registers: two for nodes 0 to 2 (the port register) and seven for
+  // node 3 (its link's five credits as well), so no row of a burst waits
+  // for chl_ready.
   task automatic run_load_bursts(input int rounds);
     int earlier;
     earlier = u_chl.longest_wait;

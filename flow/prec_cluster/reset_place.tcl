@@ -110,7 +110,9 @@ foreach name [lsort $handshake] {
 # chl_ready leaves the channel port slice through an AND of its ready and
 # reset copy flops, which the placer set 20 to 70 um from the pins
 # (output setup -18.8 ps, run 011). They are fixed beside the chl pins as
-# the symbol slice's are.
+# the symbol slice's are, and so are the control flops of node 3's link
+# sender (credit count, valid and reset copy), whose credit count forms
+# the port slice's ready for node 3's rows.
 set pin_ys {}
 foreach term [$block getBTerms] {
     if {![string match chl_* [$term getName]]} continue
@@ -130,11 +132,12 @@ set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
 set handshake {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![string match u_channel_distributor/u_port_slice/* $name]} continue
+    if {![string match u_channel_distributor/u_port_slice/* $name] &&
+        ![string match u_channel_distributor/u_node3_sender/* $name]} continue
     if {![[$inst getMaster] isSequential] || [string match *data* $name]} continue
     lappend handshake $name
 }
-if {[llength $handshake] < 4} {
+if {[llength $handshake] < 8} {
     utl::error FLW 945 "Expected the channel slice's handshake flops, found: $handshake"
 }
 foreach name [lsort $handshake] {
@@ -152,15 +155,17 @@ foreach name [lsort $handshake] {
 }
 
 # ---------------------------------------------------------------------
-# Node 3 channel slice
+# Node 3 link receiver
 # ---------------------------------------------------------------------
 
 # Node 3's channel pins face the cap, 330 um from the channel port, and
-# its slice exists to stand beside them. The placer put it by the port
-# register instead, and chl_ready then crossed the die to the slice's
-# clock gate enables (-165.2 ps at SS, run 011). Every flop of the slice
-# is fixed in the cap above the pins, on every other row of a band 40 um
-# wide, and its logic is left to the placer.
+# the link's receiver exists to stand beside them. An earlier slice in
+# its place was put by the port register, and chl_ready then crossed the
+# die to its clock gate enables (-165.2 ps at SS, run 011). The
+# receiver's capture register and control flops (reset and abort copies,
+# credit) are fixed in the cap above the pins, on every other row of a
+# band 40 um wide. Its buffer, which reads only the capture register and
+# drives only node 3's pins, and its logic are left to the placer.
 set node [$block findInst u_node3]
 set pin_xs {}
 foreach term [$node getITerms] {
@@ -196,12 +201,14 @@ foreach row [$block getRows] {
 }
 set band_rows [lsort -integer -index 0 $band_rows]
 set flops [lsort -dictionary [lmap inst [$block getInsts] {
-    if {![string match u_channel_distributor/u_node3_slice/* [$inst getName]]} continue
+    set name [$inst getName]
+    if {![string match u_channel_distributor/u_node3_receiver/* $name]} continue
     if {![[$inst getMaster] isSequential]} continue
-    $inst getName
+    if {[string match *data_q* $name] && ![string match *catch_data_q* $name]} continue
+    set name
 }]]
-if {[llength $flops] < 200} {
-    utl::error FLW 947 "Expected node 3's channel slice flops, found [llength $flops]."
+if {[llength $flops] < 140} {
+    utl::error FLW 947 "Expected node 3's link receiver capture flops, found [llength $flops]."
 }
 
 set index 0
@@ -229,9 +236,9 @@ foreach entry $band_rows {
     if {$placed == [llength $flops]} break
 }
 if {$placed < [llength $flops]} {
-    utl::error FLW 948 "Only $placed of [llength $flops] node 3 slice flops fit above its pins."
+    utl::error FLW 948 "Only $placed of [llength $flops] node 3 link receiver flops fit above its pins."
 }
-utl::info FLW 949 [format "%d node 3 slice flops fixed above its pins, x %.1f to %.1f um from y %.1f um." \
+utl::info FLW 949 [format "%d node 3 link receiver flops fixed above its pins, x %.1f to %.1f um from y %.1f um." \
     $placed [expr {$band_left / double($dbu)}] [expr {$band_right / double($dbu)}] \
     [expr {$band_y / double($dbu)}]]
 
