@@ -1631,6 +1631,48 @@ module prec_cluster_tb;
                      counted_beats() / 2));
     wait_outputs(600, 20000);
     stop_session("after output stalls");
+
+    run_receiver_fill();
+  endtask
+
+  // Node 3's rows alternate between two SRAMs two apart while the passes
+  // run. Once a row meets its SRAM's read in the cycle after node 3 takes
+  // it, so does every other row, and node 3 takes a row every second
+  // cycle. Three rows then wait in the receiver of node 3's link, with
+  // pushes and pops in the same cycle and cycles with neither. Runs for
+  // one SRAM slow node 3 by one cycle in four, and no more than two rows
+  // wait there. Each burst of 16 starts on an empty link, so the receiver
+  // fills again. The rows carry new coefficients for groups 4 to 7, which
+  // the session reads only after they are loaded.
+  task automatic run_receiver_fill();
+    configure(32'h3, 32'h1, 32'h1, 32'd64, 1'b1, 0, 1);
+    make_random_data(64);
+    /*verilator unroll_disable*/
+    for (int group = 4; group < 8; group++) begin
+      /*verilator unroll_disable*/
+      for (int u = 0; u < USERS; u++) begin
+        /*verilator unroll_disable*/
+        for (int a = 0; a < NODE_ANTENNAS; a++) begin
+          channel_i[3][group][u][a] = random_coefficient();
+          channel_q[3][group][u][a] = random_coefficient();
+        end
+      end
+    end
+    start_session(64, 64);
+
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 64; k++) begin
+      u_chl.push(channel_row(3, 4 + (k / 8) % 4, k / 32 + 2 * (k % 2), (k / 2) % 4), 0,
+                 (k % 16 == 0) ? 24 : 0);
+    end
+    wait_loaded();
+    $display("%s: node 3's rows for groups 4 to 7 loaded at cycle %0d with %0d subcarriers out", test_name,
+             cycle, counted_beats() / 2);
+    if (counted_beats() / 2 + 16 >= 32)
+      fail($sformatf("%s: node 3's rows for groups 4 to 7 still loading with %0d subcarriers out",
+                     test_name, counted_beats() / 2));
+    wait_outputs(64, 20000);
+    stop_session("after rows waited in node 3's link");
   endtask
 
   task automatic run_reset_core();

@@ -11,6 +11,10 @@ source [file join [file dirname [info script]] geometry.tcl]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# Fixed cells can still be upsized by the repairs after placement (SDFHx1
+# to SDFHx4 adds 0.32 um), so each keeps eight sites free beside it.
+set room  [expr {8 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+
 proc overlaps {block x0 y0 x1 y1} {
     foreach inst [$block getInsts] {
         if {![$inst isPlaced] || [$inst getPlacementStatus] eq "PLACED"} continue
@@ -20,6 +24,62 @@ proc overlaps {block x0 y0 x1 y1} {
         }
     }
     return 0
+}
+
+# Cells fixed in the rows nearest y, from x up to span um to its right,
+# so that a long list turns into further rows rather than running past
+# a node's edge.
+proc blocker_end {block x0 y0 x1 y1} {
+    foreach inst [$block getInsts] {
+        if {![$inst isPlaced] || [$inst getPlacementStatus] eq "PLACED"} continue
+        set box [$inst getBBox]
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+            return [$box xMax]
+        }
+    }
+    return -1
+}
+
+proc fix_near {block names x y span id dbu room} {
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$x < [$box xMin] || $x >= [$box xMax]} continue
+        lappend rows [list [expr {abs([$box yMin] - $y)}] $row]
+    }
+    set rows [lsort -integer -index 0 $rows]
+    set limit [expr {$x + round($span * $dbu)}]
+    set next {}
+    foreach name $names {
+        set inst  [$block findInst $name]
+        set width [[$inst getMaster] getWidth]
+        set done 0
+        foreach entry $rows {
+            set row  [lindex $entry 1]
+            set box  [$row getBBox]
+            set site [[$row getSite] getWidth]
+            set key  [$row getName]
+            set left [expr {[dict exists $next $key] ? [dict get $next $key] : $x}]
+            set left [expr {[$box xMin] + (($left - [$box xMin] + $site - 1) / $site) * $site}]
+            while {$left + $width <= $limit} {
+                set end [blocker_end $block $left [$box yMin] [expr {$left + $width}] [$box yMax]]
+                if {$end < 0} break
+                set left [expr {[$box xMin] + (($end - [$box xMin] + $site - 1) / $site) * $site}]
+            }
+            if {$left + $width > $limit} continue
+            $inst setOrient [$row getOrient]
+            $inst setLocation $left [$box yMin]
+            $inst setPlacementStatus FIRM
+            dict set next $key [expr {$left + $width + $room}]
+            utl::info FLW $id [format "%s fixed at (%.3f, %.3f)." $name \
+                [expr {$left / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+            set done 1
+            break
+        }
+        if {!$done} {
+            utl::error FLW 950 "No room for $name within $span um of ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}])."
+        }
+    }
 }
 
 set x [expr {round($die_width / 2.0 * $dbu)}]
@@ -52,7 +112,7 @@ foreach name $cells {
     $inst setPlacementStatus FIRM
     utl::info FLW 942 [format "%s fixed at (%.3f, %.3f)." $name \
         [expr {$x / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-    set x [expr {$x + $width + $site}]
+    set x [expr {$x + $width + $room}]
 }
 
 # ---------------------------------------------------------------------
@@ -73,12 +133,6 @@ foreach term [$block getBTerms] {
 }
 set y [expr {round([tcl::mathop::+ {*}$pin_ys] / double([llength $pin_ys]))}]
 set x [expr {[[$block getCoreArea] xMin] + round(2.0 * $dbu)}]
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x < [$box xMax]} break
-}
-set site [[$row getSite] getWidth]
-set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
 set handshake {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -89,19 +143,7 @@ foreach inst [$block getInsts] {
 if {[llength $handshake] < 4} {
     utl::error FLW 943 "Expected the symbol slice's handshake flops, found: $handshake"
 }
-foreach name [lsort $handshake] {
-    set inst  [$block findInst $name]
-    set width [[$inst getMaster] getWidth]
-    while {[overlaps $block $x [$box yMin] [expr {$x + $width}] [$box yMax]]} {
-        incr x $site
-    }
-    $inst setOrient [$row getOrient]
-    $inst setLocation $x [$box yMin]
-    $inst setPlacementStatus FIRM
-    utl::info FLW 944 [format "%s fixed at (%.3f, %.3f)." $name \
-        [expr {$x / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-    set x [expr {$x + $width + $site}]
-}
+fix_near $block [lsort $handshake] $x $y 8.0 944 $dbu $room
 
 # ---------------------------------------------------------------------
 # Channel port slice handshake flops
@@ -123,12 +165,6 @@ foreach term [$block getBTerms] {
 set y [expr {round([tcl::mathop::+ {*}$pin_ys] / double([llength $pin_ys]))}]
 set y [expr {max($y, [[$block getCoreArea] yMin] + round(2.0 * $dbu))}]
 set x [expr {[[$block getCoreArea] xMin] + round(2.0 * $dbu)}]
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x < [$box xMax]} break
-}
-set site [[$row getSite] getWidth]
-set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
 set handshake {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -140,19 +176,7 @@ foreach inst [$block getInsts] {
 if {[llength $handshake] < 8} {
     utl::error FLW 945 "Expected the channel slice's handshake flops, found: $handshake"
 }
-foreach name [lsort $handshake] {
-    set inst  [$block findInst $name]
-    set width [[$inst getMaster] getWidth]
-    while {[overlaps $block $x [$box yMin] [expr {$x + $width}] [$box yMax]]} {
-        incr x $site
-    }
-    $inst setOrient [$row getOrient]
-    $inst setLocation $x [$box yMin]
-    $inst setPlacementStatus FIRM
-    utl::info FLW 946 [format "%s fixed at (%.3f, %.3f)." $name \
-        [expr {$x / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-    set x [expr {$x + $width + $site}]
-}
+fix_near $block [lsort $handshake] $x $y 8.0 946 $dbu $room
 
 # ---------------------------------------------------------------------
 # Node 3 link receiver
@@ -230,7 +254,7 @@ foreach entry $band_rows {
         $inst setOrient [$row getOrient]
         $inst setLocation $x [$box yMin]
         $inst setPlacementStatus FIRM
-        set x [expr {$x + $width + $site}]
+        set x [expr {$x + $width + $room}]
         incr placed
     }
     if {$placed == [llength $flops]} break
