@@ -28,3 +28,7 @@ node-route-12,2026-12-24,prec_node,final (sign-off),9.4,0.0,4.0,0,0,6800.2,9eda4
 cluster-place-13,2026-12-24,prec_cluster,detailed placement,7.0,0.0,,,,,fe88dfb,013_cluster_closure.rst
 cluster-cts-13,2026-12-24,prec_cluster,clock tree (repaired),-241.1,-8344.2,-115.7,,,,fe88dfb,013_cluster_closure.rst
 cluster-grt-13,2026-12-24,prec_cluster,global route,-440.1,-11682.6,,0,,,fe88dfb,013_cluster_closure.rst
+cluster-place-14,2026-12-24,prec_cluster,detailed placement,-22.0,-167.8,,,,,54562fa,014_cluster_link.rst
+cluster-cts-14,2026-12-24,prec_cluster,clock tree (repaired),-115.5,-15559.4,-3.7,,,,54562fa,014_cluster_link.rst
+cluster-grt-14,2026-12-24,prec_cluster,global route,-173.8,-54477.3,-46.7,0,,,54562fa,014_cluster_link.rst
+node-eco-15,2026-12-25,prec_node,ECO detailed route (stopped),-6.2,-14.6,0.0,,688,,54562fa,015_node_eco.rst

@@ -13,19 +13,22 @@ project's own Tcl hooks.
 
 ![Routed node partition: routing metal M2 to M6 over the four channel SRAMs and the state store](runs/prec_node_routed.png)
 
-**Status: not signed off.** Both levels are routed to GDS and have been
-through full sign-off runs on the RTL of commit 97c0fc8. The node reads
-SIGNOFF OPEN (run 012, commit 9eda421): 27 checks pass, and only clocks
-is open (port-register skew 62.3 ps and clock pin slew 73.2 ps at TT,
-both at `u_control`), which three attempts have not closed (run record
-012). The top's last full sign-off run is run 011 (SIGNOFF FAIL, on
-node run 007). Its closure pass on node run 012 (run 013) brings the new
-grid, bumps, reset buffering and two-corner repair. It placed at +7.0 ps,
-but it misses setup after the tree by 241 ps. The cause is node 3's
-channel slice, now fixed beside node 3, which is joined to the channel
-port register by combinational control. Its detailed route was not
-finished. Every miss is listed in `signoff/pending`. Closure changes to the RTL go in `rtl/`
-with their reason (doc/plan.rst, section 8).
+**Status: not signed off.** The node is routed to GDS and has been
+through a full sign-off run: it reads SIGNOFF OPEN (run 012, commit
+9eda421), with 27 checks passed and only clocks open (port-register skew
+62.3 ps and clock pin slew 73.2 ps at TT, both at `u_control`), which
+three attempts have not closed (run record 012). The top's last full
+sign-off run is run 011 (SIGNOFF FAIL, on node run 007). Since then node
+3's channel rows cross a credit-counted link with a register at each end
+(commit 53f273d). With it, run 014 reads -115.5 ps setup after the tree
+(run 013: -241.1 ps) and -173.8 ps at global route (run 013: -440.1 ps),
+now bound by the chain sum. Its detailed route stalled at about 206
+violations, nearly all against the ends of the top grid's M5 pairs at the
+nodes' pin edges, so it has no sign-off run yet (run record 014). The
+node's ECO revision was routed for the first time and stopped on 688
+routing violations (run record 015). Every miss is listed in
+`signoff/pending`. Closure changes to the RTL go in `rtl/` with their
+reason (doc/plan.rst, section 8).
 
 ## Targets and results
 
@@ -34,8 +37,8 @@ measured so far, with the run that made it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 943 ps | node: sign-off setup +9.4 ps at SS; top: placed +7.0 ps, -241.1 ps after the tree, -440.1 ps at global route (listed) | run 012 (9eda421); run 013 |
-| Hold at FF | met | node +4.0 ps (6 ps wanted inside the node); top -115.7 ps after the tree with repair at both corners (listed) | runs 012, 013 |
+| Core clock, slow corner | 943 ps | node: sign-off setup +9.4 ps at SS; top: placed -22.0 ps, -115.5 ps after the tree, -173.8 ps at global route (listed) | run 012 (9eda421); run 014 |
+| Hold at FF | met | node +4.0 ps (6 ps wanted inside the node); top -3.7 ps after the tree with repair at both corners and 7,246 hold buffers, -46.7 ps at global route (listed) | runs 012, 014 |
 | Throughput | 32 cycles a subcarrier-iteration | 32 | bench `workload`, sign-off bench check |
 | Round trip, head of four chips | at most 14 cycles | 13 (middle 12 and 11, tail 10, single 7) | bench `roles` runs |
 | Cells | about 124,000 | 43,121 a node and 32,097 top at synthesis (about 204,600) | runs 007, 010 |
@@ -50,8 +53,8 @@ measured so far, with the run that made it.
 | Flat timing across the hierarchy | met | func slow setup -175.7 ps, hold -103.2 ps slow and -142.4 ps fast; listed | `make flat-timing`, run 011 |
 | Scan shift, every chain | passes | node 8 chains (run 007), top 8 chains (run 011) | `make node-scan-shift`, `make cluster-scan-shift` |
 | Coverage | 90% lines and branches | cluster 100% / 99.5%, node 100% / 99.1% (in CI) | sign-off coverage check |
-| Mutants | 26 of 30, 14 of 20 | passed at both levels | sign-off mutants check |
-| ECO revision (10 ps hold, 140 ps transition) | met | node: forecast 1 endpoint below 11 ps (run 012); ECO stage written (`make node-eco`), its repair on run 012 changed about 0.9% of instances, not yet routed and signed off | run 012 |
+| Mutants | 26 of 30, 14 of 20 | passed at both levels; cluster 28 of 30 and 19 of 20 on the RTL of commit 53f273d | sign-off mutants check |
+| ECO revision (10 ps hold, 140 ps transition) | met | node: forecast 1 endpoint below 11 ps (run 012); the ECO stage (`make node-eco`) changed 0.92% of instances and met hold at +0.04 ps in its own extraction, but its route stopped on 688 violations, so the revision has no sign-off | runs 012, 015 |
 
 ## Layout of the repository
 
@@ -74,6 +77,13 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD
 and OpenROAD-flow-scripts with the asap7 platform (`$FLOW_HOME`), Yosys with
 read_slang, Verilator 5, Icarus Verilog, KLayout and Python 3 with pytest.
 Only `SIGNOFF PASS` from `signoff run` counts as signed off.
+
+One item of the top's sign-off cannot be served by the command: node 0's
+scan inputs, which the top's scan stitch drives, cannot be named under
+`[[inserted]]`, which takes top-level ports only (still so with signoff
+1.6d). The `equiv` and `rtl` macros items therefore stay open as `tool:`
+rows in `signoff/pending`, and the top's scan shift simulation (`make
+cluster-scan-shift`) stands in for the stitch.
 
 ## Use
 
