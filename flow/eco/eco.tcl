@@ -219,19 +219,6 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# The placer fills every gap again. Fill cells that land exactly where
-# a base one stood take its name back, so that only the displaced ones
-# count as changed.
-filler_placement -prefix ECO_FILL_ $::env(FILL_CELLS)
-set restored 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isFiller] || ![string match ECO_FILL_* [$inst getName]]} continue
-  lassign [$inst getLocation] x y
-  if {![dict exists $filler_at [list [[$inst getMaster] getName] $x $y]]} continue
-  $inst rename [dict get $filler_at [list [[$inst getMaster] getName] $x $y]]
-  incr restored
-}
-puts "fill cells kept: $restored of [dict size $filler_at]"
 
 set changes [count_changes]
 puts "changes: $changes"
@@ -260,6 +247,9 @@ foreach net $rerouted {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts "nets to reroute: [llength $rerouted]"
+
+# New cells' supply pins are joined before the router reads them
+global_connect
 global_route -end_incremental
 
 # A detailed route on a routed block can stop with DRT-1231 on a pin that
@@ -295,6 +285,22 @@ for {set attempt 1} {1} {incr attempt} {
   exec grep {does not have access point} $route_log >> $access_record
   if {![clear_pins $route_log]} { error "no pin named in $route_log" }
 }
+
+# Fill goes in after routing, as in the flow (run 015 placed it before,
+# with its supply pins unconnected, and stopped on 688 violations, 410 of
+# them against VSS or VDD). The placer fills every gap again. Fill cells
+# that land exactly where a base one stood take its name back, so that
+# only the displaced ones count as changed.
+filler_placement -prefix ECO_FILL_ $::env(FILL_CELLS)
+set restored 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isFiller] || ![string match ECO_FILL_* [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  if {![dict exists $filler_at [list [[$inst getMaster] getName] $x $y]]} continue
+  $inst rename [dict get $filler_at [list [[$inst getMaster] getName] $x $y]]
+  incr restored
+}
+puts "fill cells kept: $restored of [dict size $filler_at]"
 
 global_connect
 foreach net [$block getNets] { $net setDoNotTouch 0 }
