@@ -55,10 +55,19 @@ Cut spacing             0     0     0     0     38
 ======================  ====  ====  ====  ====  ====
 
 Of the 688, 410 name a supply net (VSS or VDD), 310 name a clock net,
-and only 208 lie within 1 um of a new or resized cell, so the misses are on
-rerouted wires rather than at the new cells alone. The cause has not
-been found. The next attempt follows the platform's known remedy for an
-ECO route on a routed block: destroy every signal wire, keep the global
-guides, and route again.
+and only 208 lie within 1 um of a new or resized cell. The M1 misses sit
+at clock gate outputs (``clock_gate_copy_47`` and the channel store's
+gates, for example), where the stage leaves the gate free but keeps its
+clock net frozen.
+
+Fill was placed before the route with its supply pins not yet joined, so
+commit 277adcf joins new cells' supplies before the route and places fill
+after it. The stage was run again with that change, and its route showed
+the same pattern: 3,843 violations after the first pass and 715 after
+the second, with 83 on M1 and 435 on M2 again. The fill order was
+therefore not the cause. The next attempts are to leave resized clock
+gates' output nets free for rerouting, and the platform's known remedy
+for an ECO route on a routed block: destroy every signal wire, keep the
+global guides, and route again.
 
 Not run: sign-off of the revision, its views and the cluster ECO.

@@ -286,11 +286,9 @@ for {set attempt 1} {1} {incr attempt} {
   if {![clear_pins $route_log]} { error "no pin named in $route_log" }
 }
 
-# Fill goes in after routing, as in the flow (run 015 placed it before,
-# with its supply pins unconnected, and stopped on 688 violations, 410 of
-# them against VSS or VDD). The placer fills every gap again. Fill cells
-# that land exactly where a base one stood take its name back, so that
-# only the displaced ones count as changed.
+# Fill goes in after routing, as in the flow. The placer fills every gap
+# again. Fill cells that land exactly where a base one stood take its
+# name back, so that only the displaced ones count as changed.
 filler_placement -prefix ECO_FILL_ $::env(FILL_CELLS)
 set restored 0
 foreach inst [$block getInsts] {
