@@ -55,19 +55,21 @@ Cut spacing             0     0     0     0     38
 ======================  ====  ====  ====  ====  ====
 
 Of the 688, 410 name a supply net (VSS or VDD), 310 name a clock net,
-and only 208 lie within 1 um of a new or resized cell. The M1 misses sit
-at clock gate outputs (``clock_gate_copy_47`` and the channel store's
-gates, for example), where the stage leaves the gate free but keeps its
-clock net frozen.
+and only 208 lie within 1 um of a new or resized cell. Many of the M1 misses
+sit at clock gate outputs (``clock_gate_copy_47`` and the channel store's
+gates, for example) beside the supply rails.
 
 Fill was placed before the route with its supply pins not yet joined, so
 commit 277adcf joins new cells' supplies before the route and places fill
-after it. The stage was run again with that change, and its route showed
-the same pattern: 3,843 violations after the first pass and 715 after
-the second, with 83 on M1 and 435 on M2 again. The fill order was
-therefore not the cause. The next attempts are to leave resized clock
-gates' output nets free for rerouting, and the platform's known remedy
-for an ECO route on a routed block: destroy every signal wire, keep the
-global guides, and route again.
+after it. The stage was run again with that change. Its route went from
+3,843 violations after the first pass to 715, 658, 9, 1, 1 and then 0 at
+the seventh, and antenna checks found none. The first passes looked like
+the stalled route above, with 83 misses on M1 and 435 on M2 after the
+second pass, but they cleared, so the change cured them. Whether the
+fill order or the early supply join did it was not separated. After
+routing the stage stopped with a Tcl parse error (STA-0341) before it
+wrote its database, because its script was edited while it ran. The
+committed script is whole. The revision therefore still has no database,
+and the stage has to run again (about 1 h 45 min on four threads).
 
 Not run: sign-off of the revision, its views and the cluster ECO.

@@ -32,3 +32,7 @@ cluster-place-14,2026-12-24,prec_cluster,detailed placement,-22.0,-167.8,,,,,545
 cluster-cts-14,2026-12-24,prec_cluster,clock tree (repaired),-115.5,-15559.4,-3.7,,,,54562fa,014_cluster_link.rst
 cluster-grt-14,2026-12-24,prec_cluster,global route,-173.8,-54477.3,-46.7,0,,,54562fa,014_cluster_link.rst
 node-eco-15,2026-12-25,prec_node,ECO detailed route (stopped),-6.2,-14.6,0.0,,688,,54562fa,015_node_eco.rst
+cluster-place-16,2026-12-25,prec_cluster,detailed placement,-36.2,-265.2,,,,,277adcf,016_cluster_grid_halo.rst
+cluster-cts-16,2026-12-25,prec_cluster,clock tree (repaired),-104.3,-9593.5,6.0,,,,277adcf,016_cluster_grid_halo.rst
+cluster-grt-16,2026-12-25,prec_cluster,global route,-110.1,-10542.6,-64.5,0,,,277adcf,016_cluster_grid_halo.rst
+node-eco-15b,2026-12-25,prec_node,ECO detailed route (0 violations; stopped before writing),,,,,0,,277adcf,015_node_eco.rst

@@ -24,9 +24,12 @@ sign-off run is run 011 (SIGNOFF FAIL, on node run 007). Since then node
 (run 013: -241.1 ps) and -173.8 ps at global route (run 013: -440.1 ps),
 now bound by the chain sum. Its detailed route stalled at about 206
 violations, nearly all against the ends of the top grid's M5 pairs at the
-nodes' pin edges, so it has no sign-off run yet (run record 014). The
-node's ECO revision was routed for the first time and stopped on 688
-routing violations (run record 015). Every miss is listed in
+nodes' pin edges, so it has no sign-off run yet (run record 014). Run
+016 adds a grid halo at those edges and reads -104.3 ps after the tree
+and -110.1 ps at global route; its detailed route was not finished (run
+record 016). The node's ECO revision first stopped on 688 routing
+violations; with fill placed after the route, its route reached none,
+but the stage stopped before writing its database (run record 015). Every miss is listed in
 `signoff/pending`. Closure changes to the RTL go in `rtl/` with their
 reason (doc/plan.rst, section 8).
 
@@ -37,8 +40,8 @@ measured so far, with the run that made it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 943 ps | node: sign-off setup +9.4 ps at SS; top: placed -22.0 ps, -115.5 ps after the tree, -173.8 ps at global route (listed) | run 012 (9eda421); run 014 |
-| Hold at FF | met | node +4.0 ps (6 ps wanted inside the node); top -3.7 ps after the tree with repair at both corners and 7,246 hold buffers, -46.7 ps at global route (listed) | runs 012, 014 |
+| Core clock, slow corner | 943 ps | node: sign-off setup +9.4 ps at SS; top: placed -36.2 ps, -104.3 ps after the tree, -110.1 ps at global route (listed) | run 012 (9eda421); run 016 |
+| Hold at FF | met | node +4.0 ps (6 ps wanted inside the node); top +6.0 ps after the tree with repair at both corners and 5,239 hold buffers, -64.5 ps at global route (listed) | runs 012, 016 |
 | Throughput | 32 cycles a subcarrier-iteration | 32 | bench `workload`, sign-off bench check |
 | Round trip, head of four chips | at most 14 cycles | 13 (middle 12 and 11, tail 10, single 7) | bench `roles` runs |
 | Cells | about 124,000 | 43,121 a node and 32,097 top at synthesis (about 204,600) | runs 007, 010 |
@@ -54,7 +57,7 @@ measured so far, with the run that made it.
 | Scan shift, every chain | passes | node 8 chains (run 007), top 8 chains (run 011) | `make node-scan-shift`, `make cluster-scan-shift` |
 | Coverage | 90% lines and branches | cluster 100% / 99.5%, node 100% / 99.1% (in CI) | sign-off coverage check |
 | Mutants | 26 of 30, 14 of 20 | passed at both levels; cluster 28 of 30 and 19 of 20 on the RTL of commit 53f273d | sign-off mutants check |
-| ECO revision (10 ps hold, 140 ps transition) | met | node: forecast 1 endpoint below 11 ps (run 012); the ECO stage (`make node-eco`) changed 0.92% of instances and met hold at +0.04 ps in its own extraction, but its route stopped on 688 violations, so the revision has no sign-off | runs 012, 015 |
+| ECO revision (10 ps hold, 140 ps transition) | met | node: forecast 1 endpoint below 11 ps (run 012); the ECO stage (`make node-eco`) changed 0.92% of instances and met hold at +0.04 ps in its own extraction; its first route stopped on 688 violations, the second reached none but the stage stopped before writing its database, so the revision has no sign-off | runs 012, 015 |
 
 ## Layout of the repository
 
