@@ -71,10 +71,11 @@ the twelfth, and then stayed at about 206. At the fifteenth pass, 203 of
 edge and around y = 160 to 180 um, where signal wires reach node pins
 beside the ends of the core grid's upright M5 pairs. The core grid is
 cut at the nodes with no halo, so each pair ends on the node's edge among
-its pins. The fix for the next run is a halo on the nodes in the top
-grid, so that the M5 pairs stop short of the pin edges.
+its pins. The fix, in commit 138cb74 and run 016, is a halo on the nodes in the
+top grid, so that the M5 pairs stop short of the pin edges.
 
-The route was still running when this record was written, so run 014 has
-no sign-off run. The top's pending rows stay those of run 011, apart from
+The route was stopped at its twentieth pass (232 violations) to make way
+for run 016 with the halo, so run 014 has no routed database and no
+sign-off run. The top's pending rows stay those of run 011, apart from
 the levels row. Not run: sign-off, flat timing, the area and scan shift
 checks and the spine cut count.
