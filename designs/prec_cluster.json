@@ -22,6 +22,8 @@
     "rtl/prec_channel_distributor.sv",
     "rtl/prec_sram_256x64.sv",
     "rtl/prec_symbol_buffer.sv",
+    "rtl/prec_error_prefix.sv",
+    "rtl/prec_error_sum.sv",
     "rtl/prec_error_unit.sv",
     "rtl/prec_sequencer.sv",
     "rtl/prec_axi_regs.sv",

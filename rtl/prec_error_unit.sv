@@ -151,6 +151,8 @@ module prec_error_unit (
     logic         upstream_waiting;
     logic [335:0] local_operand_direct;
     logic [335:0] local_operand;
+    logic         subtract;
+    logic [351:0] negated_target;
     logic [319:0] upstream_operand;
     logic [6:0]   pair_tag;
 
@@ -168,7 +170,21 @@ module prec_error_unit (
         end
     end
 
-    assign local_operand    = local_waiting ? local_fifo_q[local_read_q] : local_operand_direct;
+    // The sum's local operand: the FIFO entry, which holds L - s in the
+    // tail, or L itself, from which the sum subtracts s in the tail
+    always_comb begin
+        for (int c = 0; c < 16; c++) begin
+            local_operand[21*c +: 21] = local_waiting ? local_fifo_q[local_read_q][21*c +: 21] :
+                                                        {local_data[20*c+19], local_data[20*c +: 20]};
+        end
+    end
+    assign subtract         = tail & ~local_waiting;
+
+    always_comb begin
+        for (int c = 0; c < 16; c++) begin
+            negated_target[22*c +: 22] = subtract ? ~{{6{target_data[16*c+15]}}, target_data[16*c +: 16]} : 22'd0;
+        end
+    end
     assign pair_tag         = local_waiting ? local_fifo_tag_q[local_read_q] : local_tag_q;
     assign upstream_operand = head ? 320'd0 :
                               (upstream_waiting ? upstream_fifo_q[upstream_read_q] : chain_in_data);
@@ -206,46 +222,17 @@ module prec_error_unit (
     assign upstream_pop  = pair & upstream_waiting & ~head;
     assign target_take   = local_valid & tail & ~flush;
 
-    // Carry-select sum
-    // The link word arrives late in the cycle. A 22-bit ripple after it
-    // missed the period (run 008), and a select over two halves still left
-    // an 11-bit ripple, -42.5 ps when placed (run 010). The sum is therefore
-    // four blocks of 6, 5, 5 and 6 bits: the lowest ripples, each other is
-    // formed for both carries in, and the carries select from block to
-    // block.
-    function automatic logic [21:0] select_sum(input logic [21:0] a, input logic [21:0] b);
-        logic [6:0] low;
-        logic [5:0] middle_plain;
-        logic [5:0] middle_carried;
-        logic [5:0] upper_plain;
-        logic [5:0] upper_carried;
-        logic [5:0] high_plain;
-        logic [5:0] high_carried;
-        logic       carry_6;
-        logic       carry_11;
-        logic       carry_16;
-        low            = {1'b0, a[5:0]} + {1'b0, b[5:0]};
-        middle_plain   = {1'b0, a[10:6]} + {1'b0, b[10:6]};
-        middle_carried = {1'b0, a[10:6]} + {1'b0, b[10:6]} + 6'd1;
-        upper_plain    = {1'b0, a[15:11]} + {1'b0, b[15:11]};
-        upper_carried  = {1'b0, a[15:11]} + {1'b0, b[15:11]} + 6'd1;
-        high_plain     = a[21:16] + b[21:16];
-        high_carried   = a[21:16] + b[21:16] + 6'd1;
-        carry_6        = low[6];
-        carry_11       = carry_6 ? middle_carried[5] : middle_plain[5];
-        carry_16       = carry_11 ? upper_carried[5] : upper_plain[5];
-        select_sum     = {carry_16 ? high_carried : high_plain,
-                          carry_11 ? upper_carried[4:0] : upper_plain[4:0],
-                          carry_6 ? middle_carried[4:0] : middle_plain[4:0],
-                          low[5:0]};
-    endfunction
-
-    always_comb begin
-        for (int c = 0; c < 16; c++) begin
-            sum_next[22*c +: 22] = select_sum({{2{upstream_operand[20*c+19]}}, upstream_operand[20*c +: 20]},
-                                              {local_operand[21*c+20], local_operand[21*c +: 21]});
-        end
-    end
+    // The sixteen adds are mapped in a module of their own
+    // (prec_error_sum), for their own critical path. In the tail's direct
+    // case the module takes L and s and subtracts s itself, so that node
+    // 3's chain output meets a single add; the FIFO keeps L - s.
+    prec_error_sum u_sum (
+        .upstream_operand (upstream_operand),
+        .local_operand    (local_operand),
+        .negated_target   (negated_target),
+        .subtract         (subtract),
+        .sum_next         (sum_next)
+    );
 
     always_ff @(posedge clk) begin
         if (!rst_n || flush || start) begin
