@@ -1673,6 +1673,36 @@ module prec_cluster_tb;
                      test_name, counted_beats() / 2));
     wait_outputs(64, 20000);
     stop_session("after rows waited in node 3's link");
+
+    // Sixteen rows a SRAM back to back once the passes run, so that words
+    // arrive while node 3 holds its ready low with three or more entries
+    // of the link's buffer taken
+    make_random_data(64);
+    /*verilator unroll_disable*/
+    for (int group = 4; group < 8; group++) begin
+      /*verilator unroll_disable*/
+      for (int u = 0; u < USERS; u++) begin
+        /*verilator unroll_disable*/
+        for (int a = 0; a < NODE_ANTENNAS; a++) begin
+          channel_i[3][group][u][a] = random_coefficient();
+          channel_q[3][group][u][a] = random_coefficient();
+        end
+      end
+    end
+    start_session(64, 64);
+    wait_outputs(1, 20000);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 64; k++) begin
+      u_chl.push(channel_row(3, 4 + (k / 4) % 4, k / 16, k % 4), 0, 0);
+    end
+    wait_loaded();
+    $display("%s: node 3's rows a SRAM at a time loaded at cycle %0d with %0d subcarriers out", test_name,
+             cycle, counted_beats() / 2);
+    if (counted_beats() / 2 + 16 >= 32)
+      fail($sformatf("%s: node 3's rows a SRAM at a time still loading with %0d subcarriers out",
+                     test_name, counted_beats() / 2));
+    wait_outputs(64, 20000);
+    stop_session("after rows a SRAM at a time waited in node 3's link");
   endtask
 
   task automatic run_reset_core();
