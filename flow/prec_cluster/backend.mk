@@ -54,11 +54,16 @@ export CLOCK_GATE_PASSES      = 3
 # Each node clock pin gets a buffer of its own, fed from the tree point
 # whose measured arrival at the pin lands the middle of the node's
 # insertion delay, as its slow view gives it, on the core registers' mean.
+# A point farther than PARTITION_REPEAT_SPAN um is reached through
+# repeaters, and a pin still more than PARTITION_EARLY ps early gets delay
+# buffers ahead of its buffer (clock_taps.tcl).
 export PARTITION_MASTER       = prec_node
 export PARTITION_LIB          = $(NODE_VIEWS)/prec_node_slow.lib
 export PARTITION_REACH        = 220
 export PARTITION_TRIES        = 12
 export PARTITION_WIRE         = 0.4
+export PARTITION_REPEAT_SPAN  = 50
+export PARTITION_EARLY        = 8
 
 export CLOCK_LEAF_SLEW        = 45
 export CLOCK_LEAF_SPAN        = 40

@@ -274,7 +274,115 @@ if {[info exists ::env(DIVIDER_GATE)]} {
 # pin lands nearest wins. In run 010 a pin tapped straight from a point
 # 40 um away arrived 163 ps after that point, and with a buffer and points
 # within 80 um the nodes still came 12 to 134 ps late.
+#
+# A tap far from the node is reached through repeaters, one every
+# PARTITION_REPEAT_SPAN um along an L from the tap to the buffer, each
+# moved out of any macro that it falls in. In run 017 node 0's buffer was
+# fed straight from a point 197.9 um away: at global route its input slew
+# was 418 ps and node 0's clock came about 220 ps after node 1's.
+
+# Points every span um along the L from (x0, y0) to (x1, y1), the leg
+# order with fewer points inside a macro first, each moved 2 um past the
+# nearest edge of a macro that it falls in
+proc inside {x y box} {
+  lassign $box x0 y0 x1 y1
+  expr {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1}
+}
+
+proc repeater_points {x0 y0 x1 y1 span boxes} {
+  set length [distance $x0 $y0 $x1 $y1]
+  set count [expr {int(ceil($length / $span)) - 1}]
+  if {$count < 1} { return {} }
+  set best {}
+  foreach order {xy yx} {
+    set points {}
+    set inner 0
+    for {set k 1} {$k <= $count} {incr k} {
+      set along [expr {$length * $k / ($count + 1.0)}]
+      set dx [expr {abs($x1 - $x0)}]
+      set dy [expr {abs($y1 - $y0)}]
+      set sx [expr {$x1 >= $x0 ? 1 : -1}]
+      set sy [expr {$y1 >= $y0 ? 1 : -1}]
+      if {$order eq "xy"} {
+        if {$along <= $dx} {
+          set x [expr {$x0 + $sx * $along}]; set y $y0
+        } else {
+          set x $x1; set y [expr {$y0 + $sy * ($along - $dx)}]
+        }
+      } else {
+        if {$along <= $dy} {
+          set x $x0; set y [expr {$y0 + $sy * $along}]
+        } else {
+          set y $y1; set x [expr {$x0 + $sx * ($along - $dy)}]
+        }
+      }
+      foreach box $boxes {
+        if {[inside $x $y $box]} { incr inner }
+      }
+      lappend points [list $x $y]
+    }
+    if {$best eq "" || $inner < [lindex $best 0]} { set best [list $inner $points] }
+  }
+  set moved {}
+  foreach point [lindex $best 1] {
+    lassign $point x y
+    foreach box $boxes {
+      if {![inside $x $y $box]} continue
+      lassign $box bx0 by0 bx1 by1
+      set exits [list [list [expr {$x - $bx0 + 2.0}] [expr {$bx0 - 2.0}] $y] \
+                      [list [expr {$bx1 - $x + 2.0}] [expr {$bx1 + 2.0}] $y] \
+                      [list [expr {$y - $by0 + 2.0}] $x [expr {$by0 - 2.0}]] \
+                      [list [expr {$by1 - $y + 2.0}] $x [expr {$by1 + 2.0}]]]
+      lassign [lindex [lsort -real -index 0 $exits] 0] cost x y
+    }
+    lappend moved [list $x $y]
+  }
+  return $moved
+}
+
+# Repeaters from net tap_name at (x0, y0) to the buffer's input: {insts nets}
+proc build_chain {tap_name x0 y0 buffer x1 y1 name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
+  set net [$block findNet $tap_name]
+  set insts {}
+  set nets {}
+  set index 0
+  foreach point [repeater_points $x0 $y0 $x1 $y1 $::env(PARTITION_REPEAT_SPAN) $::macro_boxes] {
+    lassign $point x y
+    set repeater [odb::dbInst_create $block $master partition_clock_repeater_${name}_$index]
+    $repeater setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $net
+    set net [odb::dbNet_create $block partition_clock_${name}_feed_$index]
+    $net setSigType CLOCK
+    [$repeater findITerm Y] connect $net
+    lappend insts $repeater
+    lappend nets $net
+    incr index
+  }
+  [$buffer findITerm A] connect $net
+  list $insts $nets
+}
+
+proc remove_chain {buffer chain} {
+  [$buffer findITerm A] disconnect
+  lassign $chain insts nets
+  foreach inst $insts { odb::dbInst_destroy $inst }
+  foreach net $nets { odb::dbNet_destroy $net }
+}
+
 if {[info exists ::env(PARTITION_LIB)]} {
+  set ::macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    lappend ::macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+      expr {$value / double($dbu)}
+    }]
+  }
   set source [open $::env(PARTITION_LIB)]
   set text [read $source]
   close $source
@@ -327,39 +435,87 @@ if {[info exists ::env(PARTITION_LIB)]} {
     $clock_pin connect $branch
     global_connect
 
-    # Candidates: the nearest in arrival, one a net
+    # Candidates: the nearest in arrival, one a net. Each try measures
+    # what a micron of the repeated branch costs, and the next candidate
+    # is ranked with the mean of those costs, since a repeated branch is
+    # faster than the PARTITION_WIRE that a bare wire costs.
     set bxu [expr {$bx / double($dbu)}]
     set byu [expr {$by / double($dbu)}]
-    set ranked {}
-    foreach point $points {
-      lassign $point net x y arrival
-      set away [distance $x $y $bxu $byu]
-      if {$away > $::env(PARTITION_REACH)} continue
-      lappend ranked [list [expr {abs($arrival + $::env(SRAM_CLOCK_STAGE) \
-        + $::env(PARTITION_WIRE) * $away - $target)}] $net $away]
-    }
+    set wire $::env(PARTITION_WIRE)
+    set costs {}
     set tried {}
     set best {}
-    foreach candidate [lsort -real -index 0 $ranked] {
-      lassign $candidate error net away
-      if {[dict exists $tried $net] || [$block findNet $net] eq "NULL"} continue
-      if {[dict size $tried] >= $::env(PARTITION_TRIES)} break
-      [$buffer findITerm A] connect [$block findNet $net]
+    while {[dict size $tried] < $::env(PARTITION_TRIES)} {
+      set next {}
+      foreach point $points {
+        lassign $point net x y tap_arrival
+        set away [distance $x $y $bxu $byu]
+        if {$away > $::env(PARTITION_REACH) || [dict exists $tried $net]} continue
+        set error [expr {abs($tap_arrival + $::env(SRAM_CLOCK_STAGE) + $wire * $away - $target)}]
+        if {$next eq "" || $error < [lindex $next 0]} {
+          set next [list $error $net $away $x $y $tap_arrival]
+        }
+      }
+      if {$next eq ""} break
+      lassign $next error net away x y tap_arrival
+      if {[$block findNet $net] eq "NULL"} {
+        dict set tried $net {}
+        continue
+      }
+      set chain [build_chain $net $x $y $buffer $bxu $byu $name]
       estimate_parasitics -placement
       set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+      set slew [get_property [get_pins $name/clk] slew_max_rise]
       dict set tried $net $arrival
-      [$buffer findITerm A] disconnect
+      remove_chain $buffer $chain
+      if {$away > 20.0} {
+        lappend costs [expr {($arrival - $tap_arrival - $::env(SRAM_CLOCK_STAGE)) / $away}]
+        set wire [expr {max(0.0, [tcl::mathop::+ {*}$costs] / [llength $costs])}]
+      }
       if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
-        set best [list $net $arrival $away]
+        set best [list $net $arrival $away $x $y $slew]
       }
     }
     if {$best eq ""} {
       utl::error FLW 851 "No free-running tree pin lies within $::env(PARTITION_REACH) um of $name/clk."
     }
-    lassign $best net arrival away
-    [$buffer findITerm A] connect [$block findNet $net]
-    utl::info FLW 852 [format "%s/clk: buffered from %s (%.1f um away), %.1f ps at the pin,\
-      aiming at %.1f ps; %d points tried." $name $net $away $arrival $target [dict size $tried]]
+    lassign $best net arrival away x y slew
+    set chain [build_chain $net $x $y $buffer $bxu $byu $name]
+
+    # A pin still early by more than PARTITION_EARLY ps gets delay
+    # buffers ahead of its buffer, one at a time, while each brings it
+    # nearer the aim. In run 017 no point within reach of node 0 came
+    # later than 54 ps early through its repeaters.
+    set delays 0
+    estimate_parasitics -placement
+    while {$target - $arrival > $::env(PARTITION_EARLY) && $delays < 16} {
+      set feed [[$buffer findITerm A] getNet]
+      [$buffer findITerm A] disconnect
+      set delay [odb::dbInst_create $block $buffer_master partition_clock_delay_${name}_$delays]
+      $delay setLocation $bx $by
+      $delay setPlacementStatus PLACED
+      [$delay findITerm A] connect $feed
+      set delay_net [odb::dbNet_create $block partition_clock_${name}_delay_$delays]
+      $delay_net setSigType CLOCK
+      [$delay findITerm Y] connect $delay_net
+      [$buffer findITerm A] connect $delay_net
+      estimate_parasitics -placement
+      set later [get_property [get_pins $name/clk] arrival_max_rise]
+      if {abs($later - $target) >= abs($arrival - $target)} {
+        [$buffer findITerm A] disconnect
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $delay_net
+        [$buffer findITerm A] connect $feed
+        break
+      }
+      set arrival $later
+      incr delays
+    }
+    set slew [get_property [get_pins $name/clk] slew_max_rise]
+    utl::info FLW 852 [format "%s/clk: buffered from %s (%.1f um away, %d repeaters, %d delay\
+      buffers), %.1f ps at the pin with %.1f ps slew, aiming at %.1f ps; %d points tried, %.2f ps\
+      a micron." $name $net $away [llength [lindex $chain 0]] $delays $arrival $slew $target \
+      [dict size $tried] $wire]
   }
   estimate_parasitics -placement
 }
