@@ -36,3 +36,9 @@ cluster-place-16,2026-12-25,prec_cluster,detailed placement,-36.2,-265.2,,,,,277
 cluster-cts-16,2026-12-25,prec_cluster,clock tree (repaired),-104.3,-9593.5,6.0,,,,277adcf,016_cluster_grid_halo.rst
 cluster-grt-16,2026-12-25,prec_cluster,global route,-110.1,-10542.6,-64.5,0,,,277adcf,016_cluster_grid_halo.rst
 node-eco-15b,2026-12-25,prec_node,ECO detailed route (0 violations; stopped before writing),,,,,0,,277adcf,015_node_eco.rst
+node-route-17,2026-12-25,prec_node,final (sign-off; rebuilt from committed files),9.4,0.0,4.0,0,0,6800.2,b336f3a,017_chain_sum.rst
+cluster-place-17,2026-12-25,prec_cluster,detailed placement,37.9,0.0,,,,,b336f3a,017_chain_sum.rst
+cluster-cts-17,2026-12-25,prec_cluster,clock tree (repaired),-62.9,-1262.3,-81.3,,,,b336f3a,017_chain_sum.rst
+cluster-grt-17,2026-12-25,prec_cluster,global route,-168.4,-6036.2,-87.3,0,,,b336f3a,017_chain_sum.rst
+cluster-x-cts-17,2026-12-25,prec_cluster,clock tree (repaired; exploration with node clock repeaters),-63.2,-1400.7,-93.8,,,,7cc2b88,017_chain_sum.rst
+cluster-x-grt-17,2026-12-25,prec_cluster,global route (exploration with node clock repeaters),-80.0,-5932.2,-98.7,0,,,7cc2b88,017_chain_sum.rst

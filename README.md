@@ -13,23 +13,24 @@ project's own Tcl hooks.
 
 ![Routed node partition: routing metal M2 to M6 over the four channel SRAMs and the state store](runs/prec_node_routed.png)
 
-**Status: not signed off.** The node is routed to GDS and has been
-through a full sign-off run: it reads SIGNOFF OPEN (run 012, commit
-9eda421), with 27 checks passed and only clocks open (port-register skew
+**Status: not signed off.** The node is routed to GDS and reads SIGNOFF
+OPEN, with 28 checks passed and only clocks open (port-register skew
 62.3 ps and clock pin slew 73.2 ps at TT, both at `u_control`), which
-three attempts have not closed (run record 012). The top's last full
-sign-off run is run 011 (SIGNOFF FAIL, on node run 007). Since then node
-3's channel rows cross a credit-counted link with a register at each end
-(commit 53f273d). With it, run 014 reads -115.5 ps setup after the tree
-(run 013: -241.1 ps) and -173.8 ps at global route (run 013: -440.1 ps),
-now bound by the chain sum. Its detailed route stalled at about 206
-violations, nearly all against the ends of the top grid's M5 pairs at the
-nodes' pin edges, so it has no sign-off run yet (run record 014). Run
-016 adds a grid halo at those edges and reads -104.3 ps after the tree
-and -110.1 ps at global route; its detailed route was not finished (run
-record 016). The node's ECO revision first stopped on 688 routing
-violations; with fill placed after the route, its route reached none,
-but the stage stopped before writing its database (run record 015). Every miss is listed in
+three attempts have not closed (run record 012); run 017 rebuilt it from
+committed files with the same figures. The top was routed and signed off
+again in run 017 (commit b336f3a, on node run 017's views), the first
+full run of the top since run 011: SIGNOFF FAIL, with setup -99.7 ps at
+SS, hold -100.9 ps at FF, port-register skew 112 ps, 45 pins over the
+transition limit and static IR drop of 11.7% on VSS and 13.4% on VDD;
+LVS, routing, gate simulation, power and the grid checks pass (run
+record 017). The chain sum that bound runs 014 and 016 is closed by a
+prefix adder (commit e99c162): the top placed with +37.9 ps. The worst
+setup paths after it came from node 0's clock, fed on a bare 198 um wire;
+the tap hook now repeats and delays such a branch (commit 7cc2b88), which
+an exploration from run 017's placement took to -80.0 ps at global route
+against -168.4 ps. Hold, port skew and IR come from the top's tree
+balance and grid and are open. The node's ECO revision has not yet
+finished routing (run records 015, 017). Every miss is listed in
 `signoff/pending`. Closure changes to the RTL go in `rtl/` with their
 reason (doc/plan.rst, section 8).
 
@@ -40,21 +41,21 @@ measured so far, with the run that made it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 943 ps | node: sign-off setup +9.4 ps at SS; top: placed -36.2 ps, -104.3 ps after the tree, -110.1 ps at global route (listed) | run 012 (9eda421); run 016 |
-| Hold at FF | met | node +4.0 ps (6 ps wanted inside the node); top +6.0 ps after the tree with repair at both corners and 5,239 hold buffers, -64.5 ps at global route (listed) | runs 012, 016 |
+| Core clock, slow corner | 943 ps | node: sign-off setup +9.4 ps at SS; top: sign-off setup -99.7 ps at SS (node 0's scan outputs to node 1), placed +37.9 ps (listed) | runs 012, 017 (b336f3a) |
+| Hold at FF | met | node +4.0 ps (6 ps wanted inside the node); top -100.9 ps at FF in func (247 endpoints) and shift (301), at a port slice's scan input (listed) | runs 012, 017 |
 | Throughput | 32 cycles a subcarrier-iteration | 32 | bench `workload`, sign-off bench check |
 | Round trip, head of four chips | at most 14 cycles | 13 (middle 12 and 11, tail 10, single 7) | bench `roles` runs |
 | Cells | about 124,000 | 43,121 a node and 32,097 top at synthesis (about 204,600) | runs 007, 010 |
 | Partition utilization | 52% at start | node 52% at floorplan, 58.4% routed; the L 73.6% with macros | `make node-area`, `make cluster-area`, runs 007, 011 |
-| SLVT share | at most 25% of cells | node 1.71%, top 7.57% | `make node-area`, `make cluster-area`, runs 012, 011 |
-| Hold buffers | under 10% of cell area | node 9.95% (hold repaired with 25 ps), top 4.02% | `make node-area`, `make cluster-area`, runs 012, 011 |
+| SLVT share | at most 25% of cells | node 1.71%, top 4.83% | `make node-area`, `make cluster-area`, runs 012, 017 |
+| Hold buffers | under 10% of cell area | node 9.95% (hold repaired with 25 ps), top 9.83% | `make node-area`, `make cluster-area`, runs 012, 017 |
 | Spine wiring (review finding 6) | global route without overflow | no overflow; worst cut 679 nets (about 62% of tracks) at the notch corner | run 011 |
-| Port register skew | at most 5% of the period | node 62.3 ps on 27 of 1,753 registers against 47 ps, three attempts (listed); top 228 ps in run 011 | runs 012, 011 |
+| Port register skew | at most 5% of the period | node 62.3 ps on 27 of 1,753 registers against 47 ps, three attempts (listed); top 112 ps on 23 of 3,313 (listed) | runs 012, 017 |
 | Clock pin slew | 60 ps at TT | node 73.2 ps on 8 pins, listed | run 012 |
-| IR drop | node 1%, top 2% | node 0.70% VDD, 0.76% VSS; top 5.10% VDD, 8.05% VSS in run 011 with the old grid, about 1.12% estimated for the new grid on run 011's cells | runs 012, 011 |
+| IR drop | node 1%, top 2% | node 0.70% VDD, 0.76% VSS; top 13.43% VDD, 11.73% VSS in the strip below the node row (listed) | runs 012, 017 |
 | DRC, LVS | clean | node clean; top LVS clean, DRC 540 markers in 2 rules of its power grid, listed | runs 007, 011 |
-| Flat timing across the hierarchy | met | func slow setup -175.7 ps, hold -103.2 ps slow and -142.4 ps fast; listed | `make flat-timing`, run 011 |
-| Scan shift, every chain | passes | node 8 chains (run 007), top 8 chains (run 011) | `make node-scan-shift`, `make cluster-scan-shift` |
+| Flat timing across the hierarchy | met | func slow setup -154.1 ps (node 0's scan lockup latches to node 1), hold -84.7 ps slow and -100.8 ps fast; shift hold -56.0 ps fast; listed | `make flat-timing`, run 017 |
+| Scan shift, every chain | passes | node 8 chains (run 007), top 8 chains (run 017) | `make node-scan-shift`, `make cluster-scan-shift` |
 | Coverage | 90% lines and branches | cluster 100% / 99.5%, node 100% / 99.1% (in CI) | sign-off coverage check |
 | Mutants | 26 of 30, 14 of 20 | passed at both levels; cluster 28 of 30 and 19 of 20 on the RTL of commit 53f273d | sign-off mutants check |
 | ECO revision (10 ps hold, 140 ps transition) | met | node: forecast 1 endpoint below 11 ps (run 012); the ECO stage (`make node-eco`) changed 0.92% of instances and met hold at +0.04 ps in its own extraction; its first route stopped on 688 violations, the second reached none but the stage stopped before writing its database, so the revision has no sign-off | runs 012, 015 |
