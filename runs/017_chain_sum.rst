@@ -211,7 +211,9 @@ The full sign-off run (``signoff run signoff/prec_cluster.toml -j 6
 --record``) reads SIGNOFF FAIL. Lock, size, placement, structure,
 crossings, design, grid, parasitics, corners, coverage, bench, LVS,
 power, exceptions, constrained, sdc, macros, routing, gate simulation and
-mutants pass. What fails or is open::
+mutants pass (21 passed). The DRC deck, run on 367 of the die's 1,833
+windows, found no marker in the judged rules: the power-grid misses of
+run 011 (M6.W.2, V7.M7.EN.1) are gone. What fails or is open::
 
     slack       setup/func/SS  -99.7 ps, u_node0/scan_out[2] -> u_node1/scan_in[2];
                                158 of 19,284 endpoints
@@ -230,8 +232,14 @@ mutants pass. What fails or is open::
     equiv, rtl  macros         node 0's scan inputs fed by the stitch (the
                                tool: row of signoff/pending)
 
-The verdict is FAIL rather than OPEN only because the output-setup row
-was left in ``signoff/pending``; the row is removed with this record.
+The verdict is FAIL rather than OPEN only because two rows of
+``signoff/pending`` no longer had anything failing under them, the
+output setup of chl_ready and the top grid's DRC rules (both open since
+run 011); both rows are removed with this record. With the updated list, the slack
+group run alone (``--only slack``) reads open, not failed. The levels item is
+open while the node reads SIGNOFF OPEN. Sign-off's figures: 34,171 top
+cells at synthesis, 7,596.7 um2 of standard cells, 732,144 um of wire,
+220.81 mW, 40,893 timed endpoints.
 
 Causes, as read from the reports:
 

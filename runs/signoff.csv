@@ -1,19 +1,19 @@
 name,figure,value
 prec_cluster,bench_iteration_cycles,32
 prec_cluster,bench_round_trip_cycles,13
-prec_cluster,cell_area_um2,6840.48
+prec_cluster,cell_area_um2,7596.72
 prec_cluster,core_area_um2,174874
 prec_cluster,die_area_um2,176762
 prec_cluster,excepted_endpoints,12
 prec_cluster,exceptions,5
-prec_cluster,hold_slack_ns,-0.153231
+prec_cluster,hold_slack_ns,-0.100846
 prec_cluster,max_delays_ns,0.943
 prec_cluster,period_ns,0.943
-prec_cluster,power_mw,220.026
-prec_cluster,setup_slack_ns,-0.165207
-prec_cluster,synth_cells,32097
-prec_cluster,timed_endpoints,38059
-prec_cluster,wire_length_um,698681
+prec_cluster,power_mw,220.807
+prec_cluster,setup_slack_ns,-0.099745
+prec_cluster,synth_cells,34171
+prec_cluster,timed_endpoints,40893
+prec_cluster,wire_length_um,732144
 prec_node,bench_iteration_cycles,32
 prec_node,bench_round_trip_cycles,13
 prec_node,cell_area_um2,6800.24
