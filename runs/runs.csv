@@ -42,3 +42,4 @@ cluster-cts-17,2026-12-25,prec_cluster,clock tree (repaired),-62.9,-1262.3,-81.3
 cluster-grt-17,2026-12-25,prec_cluster,global route,-168.4,-6036.2,-87.3,0,,,b336f3a,017_chain_sum.rst
 cluster-x-cts-17,2026-12-25,prec_cluster,clock tree (repaired; exploration with node clock repeaters),-63.2,-1400.7,-93.8,,,,7cc2b88,017_chain_sum.rst
 cluster-x-grt-17,2026-12-25,prec_cluster,global route (exploration with node clock repeaters),-80.0,-5932.2,-98.7,0,,,7cc2b88,017_chain_sum.rst
+cluster-route-17,2026-12-25,prec_cluster,final (sign-off),-99.7,-3465.0,-100.9,0,0,7596.7,b336f3a,017_chain_sum.rst
