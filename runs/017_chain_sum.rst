@@ -284,3 +284,19 @@ ps. The IR drop is worse, and the transition misses are about as many
 Not run on run 017: the spine-cut check (its target depends on the
 global route database, which make would now rebuild from the changed
 tap hook), the ECO forecast and the top's ECO revision.
+
+Node ECO revision
+=================
+
+The node's ECO stage (``make node-eco``, four threads) was run again on
+the rebuilt node with sign-off's parasitics of it. Its repair is that of
+run 015, as the base is the same: 421 buffers for transition and 4 for
+hold, 91 cells resized, no register added, 893 nets to reroute; in its
+own extraction at the revision's constraints setup went from +9.4 ps to
++9.5 ps and hold from -1.0 ps to +6.2 ps. Its detailed route stopped on
+DRT-1231 twice, first on ``u_error_buffer/entry[172]`` SE and
+``u_channel_store/row[90]`` SI, then on ``u_error_buffer/entry[596]``
+SE, pins that the change did not touch. The stage cleared those pins'
+nets each time and began its third and last attempt, which was at 2,811
+violations in its second pass when the session's runs had to end. The
+revision therefore has no database, no GDS and no sign-off run.
