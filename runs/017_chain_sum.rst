@@ -201,8 +201,9 @@ Top: route and sign-off
 
 Detailed route of run 017 ended with no violations after seven passes
 (18,446, 2,328, 1,688, 74, 14, 14, 0) in 1 h 19 min on eight threads,
-with 732,144 um of wire: the grid halo of run 016 cleared the M5 misses
-at the node pin edges that stalled runs 014 and 016. The flow's final
+with 732,144 um of wire. It did not stall on the M5 misses at the node
+pin edges that stopped runs 014 and 016, which the grid halo of run 016
+was made for; where the last violations lay was not read. The flow's final
 report read -99.75 ps setup (TNS -4,166.1 ps).
 
 .. image:: prec_cluster_routed.png
@@ -253,9 +254,12 @@ Causes, as read from the reports:
   whose routed wire outgrew the placement estimate, and the top has no
   repair after global route (``SKIP_INCREMENTAL_REPAIR``).
 * IR drop: the drop moved from beside the symbol SRAMs (run 011, old
-  grid) to the strip below the node row, at y = 11 um. The halo that run
-  016 added on the nodes' north and south edges stops the core grid's
-  M5 pairs short of that strip, so its rails are fed from the sides.
+  grid) to the strip below the node row, at y = 11 um; the nodes stand
+  at y = 12 um. The final DEF shows the strip's M5 pairs from y = 1.3 to
+  10.6 um (the halo stops them 1.4 um short of the nodes) and M8 straps
+  across it at y = 6.3 and 9.5 um. Why that strip drops so much has not
+  been read yet: the via stacks there and the M8 straps' feed from the
+  bumps are the next things to look at.
 
 The project's own checks on run 017's layout:
 
