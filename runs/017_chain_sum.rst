@@ -10,14 +10,16 @@ from committed files, the node first.
 Node rebuild
 ============
 
-The build cache was empty at the start of the run, so the node was
-rebuilt from commit e99c162 with ``make node-final`` on six threads. Its
-RTL has not changed since run 012, and the rebuild reproduced run 012:
-clock tree +29.1 ps setup and +22.9 ps hold, and at sign-off +9.4 ps
-setup, +4.0 ps hold, 43,121 cells and 50.337 mW. The node's full
-sign-off run reads SIGNOFF OPEN with clocks the only open item, as in
-run 012. Its drc and lvs items, run a second time once the GDS was
-written, pass (lvs 79 s, drc 491 s).
+The build cache was empty at the start of the run, and again at the
+start of the next session on a new machine, so the node was rebuilt
+twice with ``make node-final`` on six threads, at commits e99c162 and
+b336f3a. Its RTL has not changed since run 012, and each rebuild
+reproduced run 012: clock tree +29.1 ps setup and +22.9 ps hold, and at
+sign-off +9.4 ps setup, +4.0 ps hold, 43,121 cells and 50.337 mW. The
+second rebuild took 1 h 25 min, and its full sign-off run reads SIGNOFF
+OPEN with 28 checks passed (drc 943 s, lvs 101 s) and clocks the only
+open item, as in run 012. The top below is built on that second
+rebuild.
 
 Cause of the chain sum misses
 =============================
@@ -101,10 +103,11 @@ Global route, hold at FF    -64.5 ps        -87.3 ps
 Global route overflow       0               0
 ==========================  ==============  ==============
 
-Placement now closes with 37.9 ps to spare, and the chain sum is gone
-from the worst paths: its prefix adds did what the mapping experiments
-said. A timing report of the detailed placement read +2.8 ps at worst,
-at ``u_channel_distributor/hold``.
+Placement now closes with 37.9 ps to spare. A timing report of the same
+placement, made in the session before from an identical build (the same
++37.9 ps), read +2.8 ps at worst, at ``u_channel_distributor/hold``, with
+the chain sum not among the worst 30 endpoints: the prefix adds did what
+the mapping experiments said.
 
 The tree and global route did not hold that gain, for two reasons read
 from the flow's reports.
