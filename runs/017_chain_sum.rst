@@ -304,6 +304,7 @@ own extraction at the revision's constraints setup went from +9.4 ps to
 DRT-1231 twice, first on ``u_error_buffer/entry[172]`` SE and
 ``u_channel_store/row[90]`` SI, then on ``u_error_buffer/entry[596]``
 SE, pins that the change did not touch. The stage cleared those pins'
-nets each time and began its third and last attempt, which was at 2,811
-violations in its second pass when the session's runs had to end. The
+nets each time and began its third and last attempt, which read 5,203,
+2,075 and 2,019 violations after its first three passes, the last about
+forty minutes before the session's runs had to end. The
 revision therefore has no database, no GDS and no sign-off run.
