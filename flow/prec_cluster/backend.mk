@@ -47,6 +47,9 @@ export DIVIDER_TRIES          = 10
 
 # Clock gates whose registers sit more than the tolerance off the
 # free-running registers' mean move along the tree (clock_taps.tcl).
+# A gate more than CLOCK_GATE_NEAR um from the middle of its loads first
+# moves there.
+export CLOCK_GATE_NEAR        = 30
 export CLOCK_GATE_TOLERANCE   = 10
 export CLOCK_GATE_REACH       = 60
 export CLOCK_GATE_PASSES      = 3
@@ -61,11 +64,14 @@ export CLOCK_DELAY_ROUNDS     = 2
 # insertion delay, as its slow view gives it, on the core registers' mean.
 # A point farther than PARTITION_REPEAT_SPAN um is reached through
 # repeaters, and a pin still more than PARTITION_EARLY ps early gets delay
-# buffers ahead of its buffer (clock_taps.tcl).
+# buffers ahead of its buffer (clock_taps.tcl). In run 018 node 0's pin
+# came 46 ps after its aim from a point 207 um away: the points early
+# enough to land on it, near the tree's root, stand 233 to 262 um from
+# its buffer, so the reach is 300 um and more points are tried.
 export PARTITION_MASTER       = prec_node
 export PARTITION_LIB          = $(NODE_VIEWS)/prec_node_slow.lib
-export PARTITION_REACH        = 220
-export PARTITION_TRIES        = 12
+export PARTITION_REACH        = 300
+export PARTITION_TRIES        = 16
 export PARTITION_WIRE         = 0.4
 export PARTITION_REPEAT_SPAN  = 50
 export PARTITION_EARLY        = 8
@@ -83,6 +89,18 @@ export CLOCK_LEAF_FEED_WIRE   = 0.55
 export CLOCK_LEAF_SLEW        = 45
 export CLOCK_LEAF_SPAN        = 40
 export CLOCK_SPLIT_PASSES     = 1
+
+# ---------------------------------------------------------------------
+# Scan chains and signal nets before repair
+# ---------------------------------------------------------------------
+
+# The chains are reordered by clock net with lockup latches where they
+# change clock (scan_reorder.tcl). A two-pin signal net longer than
+# MACRO_DETOUR_SPAN um whose both L shapes run more than MACRO_DETOUR_OVER
+# um inside macros gets repeaters round them (macro_detours.tcl).
+export MACRO_DETOUR_SPAN      = 60
+export MACRO_DETOUR_OVER      = 40
+export MACRO_DETOUR_BUFFER    = BUFx6f_ASAP7_75t_$(PRIMARY_VT_TAG)
 
 # ---------------------------------------------------------------------
 # Global route

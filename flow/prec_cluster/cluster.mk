@@ -123,6 +123,7 @@ CLUSTER_ROUTE_ORFS    = $(subst DESIGN_CONFIG=$(CLUSTER_BACKEND),DESIGN_CONFIG=$
 # built tree
 $(CLUSTER_STAMPS)/cts: $(CLUSTER_PLACED) FORCE
 	$(call stamp,$^ $(CLUSTER_CONFIG) $(CLUSTER_BACKEND) flow/scripts/clock_prepare.tcl flow/scripts/clock_taps.tcl \
+	  flow/scripts/scan_reorder.tcl flow/scripts/macro_detours.tcl \
 	  flow/scripts/clock_repair.tcl constraints/prec_cluster_func.sdc flow/prec_cluster/flow_func.sdc,$(CLUSTER_SETTINGS))
 
 $(CLUSTER_CTS): $(CLUSTER_STAMPS)/cts

@@ -5,9 +5,10 @@
 # The top's post-tree hook. It moves the clock gates and the divider's
 # gate to the tree points that balance their registers with the
 # free-running ones, hangs each partition's clock pin on a buffer of its
-# own, releases the cells fixed ahead of global placement, and then runs
-# the common repair script, which hangs the SRAMs on the register tree and
-# repairs timing.
+# own, releases the cells fixed ahead of global placement, reorders the
+# scan chains by clock net, leads two-pin signal nets round the macros,
+# and then runs the common repair script, which hangs the SRAMs on the
+# register tree and repairs timing.
 
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
@@ -190,6 +191,63 @@ set ::clock_delays 0
 # ---------------------------------------------------------------------
 # Clock gates
 # ---------------------------------------------------------------------
+
+# Global placement puts a clock gate between its enable logic and the
+# clk port, to which its clock pin is tied until there is a tree, and the
+# tree builder then hangs the gate's branch below it. In run 018 the gate
+# of node 3's link sender stood at the die's corner, 111 um from the one
+# buffer that its ICGx1 drives, and that net reached 335 ps of slew at
+# global route. A gate whose loads' middle lies more than
+# CLOCK_GATE_NEAR um away moves there, before the moves along the tree
+# below measure it; a middle inside a macro moves 2 um past its nearest
+# edge, and detailed placement legalizes the gate.
+if {[info exists ::env(CLOCK_GATE_NEAR)]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach instance [$block getInsts] {
+    if {![[$instance getMaster] isBlock]} continue
+    set box [$instance getBBox]
+    lappend boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+      expr {$value / double($dbu)}
+    }]
+  }
+  set relocated 0
+  foreach instance [$block getInsts] {
+    if {![string match ICG* [[$instance getMaster] getName]]} continue
+    set net [[$instance findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      lassign [$term getAvgXY] found x y
+      lappend xs [expr {$x / double($dbu)}]
+      lappend ys [expr {$y / double($dbu)}]
+    }
+    if {![llength $xs]} continue
+    set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    lassign [[$instance findITerm GCLK] getAvgXY] found gx gy
+    set away [distance [expr {$gx / double($dbu)}] [expr {$gy / double($dbu)}] $cx $cy]
+    if {$away <= $::env(CLOCK_GATE_NEAR)} continue
+    foreach box $boxes {
+      lassign $box bx0 by0 bx1 by1
+      if {$cx <= $bx0 || $cx >= $bx1 || $cy <= $by0 || $cy >= $by1} continue
+      set exits [list [list [expr {$cx - $bx0}] [expr {$bx0 - 2.0}] $cy] \
+                      [list [expr {$bx1 - $cx}] [expr {$bx1 + 2.0}] $cy] \
+                      [list [expr {$cy - $by0}] $cx [expr {$by0 - 2.0}]] \
+                      [list [expr {$by1 - $cy}] $cx [expr {$by1 + 2.0}]]]
+      lassign [lindex [lsort -real -index 0 $exits] 0] cost cx cy
+    }
+    $instance setLocation [expr {round($cx * $dbu)}] [expr {round($cy * $dbu)}]
+    $instance setPlacementStatus PLACED
+    utl::info FLW 863 [format "%s moved %.1f um, beside the middle of its %d loads." \
+      [$instance getName] $away [llength $xs]]
+    incr relocated
+  }
+  utl::info FLW 864 "$relocated clock gates moved beside their loads."
+  estimate_parasitics -placement
+}
 
 # The tree builder puts the clock gates on a tree of its own and pads the
 # register tree with delay buffers to match its estimate of the gated
@@ -935,5 +993,13 @@ foreach instance [$block getInsts] {
     $instance setPlacementStatus PLACED
   }
 }
+
+# The chains, stitched by place before there was a tree, are reordered
+# by clock net (scan_reorder.tcl).
+source flow/scripts/scan_reorder.tcl
+
+# Two-pin signal nets over the macros are led round them
+# (macro_detours.tcl).
+source flow/scripts/macro_detours.tcl
 
 source flow/scripts/clock_repair.tcl
