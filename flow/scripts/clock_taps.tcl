@@ -230,6 +230,11 @@ if {[info exists ::env(CLOCK_GATE_NEAR)]} {
     lassign [[$instance findITerm GCLK] getAvgXY] found gx gy
     set away [distance [expr {$gx / double($dbu)}] [expr {$gy / double($dbu)}] $cx $cy]
     if {$away <= $::env(CLOCK_GATE_NEAR)} continue
+    # Node 3's sender gate is fixed with the sender's handshake flops by
+    # reset_place.tcl, which it is not one of; every fixed cell is
+    # released further down in any case.
+    if {[$instance getPlacementStatus] in {LOCKED COVER}} continue
+    $instance setPlacementStatus PLACED
     foreach box $boxes {
       lassign $box bx0 by0 bx1 by1
       if {$cx <= $bx0 || $cx >= $bx1 || $cy <= $by0 || $cy >= $by1} continue
@@ -240,7 +245,6 @@ if {[info exists ::env(CLOCK_GATE_NEAR)]} {
       lassign [lindex [lsort -real -index 0 $exits] 0] cost cx cy
     }
     $instance setLocation [expr {round($cx * $dbu)}] [expr {round($cy * $dbu)}]
-    $instance setPlacementStatus PLACED
     utl::info FLW 863 [format "%s moved %.1f um, beside the middle of its %d loads." \
       [$instance getName] $away [llength $xs]]
     incr relocated
