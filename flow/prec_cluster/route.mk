@@ -10,12 +10,19 @@ include flow/prec_cluster/backend.mk
 # Global route
 # ---------------------------------------------------------------------
 
-# The repairs stop at the tree. After global routing, repair_design alone
-# took over 35 minutes on the top with its incremental reroutes and had
-# not finished (run 013), and an earlier setup repair there worked 15
-# minutes on the chain sum without gain. Slew and hold left after routing
-# are for the ECO.
+# The flow's own repair after global routing stays off: repair_design
+# there took over 35 minutes on the top with its incremental reroutes and
+# had not finished (run 013), and an earlier setup repair worked 15
+# minutes on the chain sum without gain. The post-route hook instead moves
+# output buffers that drifted from their pins, runs repair_design for
+# GRT_REPAIR_ROUNDS rounds with a reroute after each, and repairs hold
+# (grt_repair.tcl); on run 018's global route its first two steps took
+# under a minute and hold repair under three.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = flow/prec_cluster/grt_repair.tcl
+export PORT_BUFFER_NEAR        = 20
+export PORT_SLEW_AIM           = 140
+export GRT_REPAIR_ROUNDS       = 2
 
 # Port pins onto their tracks before routing
 export PRE_GLOBAL_ROUTE_TCL    = flow/scripts/pin_tracks.tcl
