@@ -243,6 +243,21 @@ foreach inst [$block getInsts] {
   lappend touched $inst
 }
 set rerouted [nets_of $touched]
+
+# With ECO_REROUTE = signal every signal net loses its wires, clock nets
+# keeping theirs. On the node, an incremental route of the touched nets
+# among the kept wires stopped on DRT-1231 (a pin without access point)
+# after its second pass in runs 017 and 018, at the same pins each time,
+# on cells that the change did not touch and that had no new neighbour;
+# the pins' nets were among those being routed again.
+if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "signal"} {
+  set listed {}
+  foreach net $rerouted { dict set listed [$net getName] 1 }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+    if {![dict exists $listed [$net getName]]} { lappend rerouted $net }
+  }
+}
 foreach net $rerouted {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }

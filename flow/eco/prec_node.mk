@@ -15,3 +15,7 @@ export ECO_HOLD_BUFFER    = BUFx2_ASAP7_75t_R
 export ECO_SLEW_MARGIN    = 15
 export ECO_BUFFER_PERCENT = 4
 export ECO_CHANGE_PERCENT = 5
+
+# Every signal net is routed again (eco.tcl): the incremental route of the
+# touched nets stopped on DRT-1231 in runs 017 and 018.
+export ECO_REROUTE        = signal
