@@ -17,24 +17,23 @@ project's own Tcl hooks.
 OPEN, with only clocks open (port-register skew 62.3 ps and clock pin slew
 73.2 ps at TT, both at `u_control`), which three attempts have not closed
 (run record 012); run 018 rebuilt it from committed files with the same
-figures. The top was rebuilt and routed in run 018 (commit 5200fdc) with a
-balanced tree (late leaves fed from up their branch, early gates and
-leaves delayed) and the node grid's halo cut to 0.27 um. Its sign-off
-was run without the DRC deck, whose separate run was stopped after 57 of
-its 367 windows. It reads SIGNOFF FAIL, because the IR row of the pending
-list no longer had a miss under it (now removed), a clock pin at 63.4 ps
-at TT had no row (now listed) and goals could not read the bench figure,
-which the split run left out. Static drop now passes (1.12% VDD, 0.90%
-VSS, from 13.4% and 11.7%), hold at FF is -67.2 ps on 48 endpoints (from
--100.9 ps on 247) and port skew 59.3 ps on one register (from 112 ps on
-23). Open are setup -100.4 ps at SS (node 0's clock pin 46 ps late), hold
-from a clk_axi to clk_core scan pair that the flow does not repair and 80
-pins over the transition limit (run record 018). The top's hold buffers are 10.08% of
-its cell area, over the 10% bar. A fix for the clock repeaters that
-crossed node 0 (commit 9a8b2da) was taken to global route only. The node's
-ECO revision has not yet finished routing (run records 015, 017, 018).
-Every miss is listed in `signoff/pending`. Closure changes to the RTL go
-in `rtl/` with their reason (doc/plan.rst, section 8).
+figures. The top was rebuilt from run 018's placement and routed in run
+019 (commit 4a09619): its chains are reordered by clock net with lockup
+latches where they change clock, two-pin nets are led round the macros,
+node 0's clock lands on its aim, and a hook repairs slew and hold after
+global routing. Its sign-off, run without the DRC deck, which ran on its
+own, reads SIGNOFF FAIL with 21 groups passed: structure failed on the
+four new latches, which the configuration now lists (`--only structure`
+then passes). Func hold now passes at every corner (from -67.2 ps at FF),
+5 pins are over the transition limit (from 80) and the hold buffers are
+6.55% of the top's cell area (from 10.08%). Open are setup -95.2 ps at SS
+on the symbol inputs, whose path carries about 290 ps of hold buffers,
+hold in shift (-66.3 ps at SS, the reset and AXI inputs, which the flow
+does not repair in that mode), port skew 70.5 ps at SS on 19 registers
+and one clock pin at 72.8 ps (run record 019). The node's ECO revision
+now routes every signal net again; it has not yet finished (run record
+019). Every miss is listed in `signoff/pending`. Closure changes to the
+RTL go in `rtl/` with their reason (doc/plan.rst, section 8).
 
 ## Targets and results
 
@@ -43,21 +42,21 @@ measured so far, with the run that made it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 943 ps | node: sign-off setup +9.4 ps at SS; top: sign-off setup -100.4 ps at SS (node 0's scan outputs to node 1), placed +31.8 ps (listed) | runs 012, 018 (5200fdc) |
-| Hold at FF | met | node +4.0 ps (6 ps wanted inside the node); top -67.2 ps at FF in func (48 endpoints) and shift (89), a clk_axi to clk_core scan pair (listed) | runs 012, 018 |
+| Core clock, slow corner | 943 ps | node: sign-off setup +9.4 ps at SS; top: sign-off setup -95.2 ps at SS (the symbol inputs; node 0 into node 1 -15.5 ps), listed | runs 012, 019 (4a09619) |
+| Hold at FF | met | node +4.0 ps (6 ps wanted inside the node); top func met at SS, TT and FF; shift -66.3 ps SS, -46.5 ps FF (the reset and AXI inputs, listed) | runs 012, 019 |
 | Throughput | 32 cycles a subcarrier-iteration | 32 | bench `workload`, sign-off bench check |
 | Round trip, head of four chips | at most 14 cycles | 13 (middle 12 and 11, tail 10, single 7) | bench `roles` runs |
 | Cells | about 124,000 | 43,121 a node and 34,171 top at synthesis (about 206,700) | runs 017 |
 | Partition utilization | 52% at start | node 52% at floorplan, 58.4% routed; the L 73.6% with macros | `make node-area`, `make cluster-area`, runs 007, 011 |
-| SLVT share | at most 25% of cells | node 1.71%, top 5.90% | `make node-area`, `make cluster-area`, runs 012, 018 |
-| Hold buffers | under 10% of cell area | node 9.95% (hold repaired with 25 ps); top 10.08%, over the bar (listed in run record 018) | `make node-area`, `make cluster-area`, runs 012, 018 |
-| Spine wiring (review finding 6) | global route without overflow | no overflow; worst cut 672 nets at the notch corner | run 018 |
-| Port register skew | at most 5% of the period | node 62.3 ps on 27 of 1,753 registers against 47 ps, three attempts (listed); top 59.3 ps on 1 of 3,314 (listed) | runs 012, 018 |
-| Clock pin slew | 60 ps at TT | node 73.2 ps on 8 pins, listed; top 63.4 ps on 1 pin, listed | runs 012, 018 |
-| IR drop | node 1%, top 2% | node 0.70% VDD, 0.76% VSS; top 1.12% VDD, 0.90% VSS | runs 012, 018 |
+| SLVT share | at most 25% of cells | node 1.71%, top 6.77% | `make node-area`, `make cluster-area`, runs 012, 019 |
+| Hold buffers | under 10% of cell area | node 9.95% (hold repaired with 25 ps); top 6.55% (6,738 buffers) | `make node-area`, `make cluster-area`, runs 012, 019 |
+| Spine wiring (review finding 6) | global route without overflow | no overflow; worst cut 668 nets at the notch corner | run 019 |
+| Port register skew | at most 5% of the period | node 62.3 ps on 27 of 1,753 registers against 47 ps, three attempts (listed); top 70.5 ps on 19 of 3,315 (listed) | runs 012, 019 |
+| Clock pin slew | 60 ps at TT | node 73.2 ps on 8 pins, listed; top 72.8 ps on 1 pin, listed | runs 012, 019 |
+| IR drop | node 1%, top 2% | node 0.70% VDD, 0.76% VSS; top 1.12% VDD, 0.90% VSS | runs 012, 019 |
 | DRC, LVS | clean | node clean (run 018); top LVS clean (run 018), DRC clean in the judged rules on the 367 of 1,833 windows that the deck ran in run 017, stopped after 57 of 367 windows in run 018 | runs 017, 018 |
-| Flat timing across the hierarchy | met | func slow setup -163.3 ps (node 0's scan outputs to node 1), hold -77.8 ps slow and -67.2 ps fast; shift hold -31.9 ps slow and -23.9 ps fast; listed | `make flat-timing`, run 018 |
-| Scan shift, every chain | passes | node 8 chains (run 007), top 8 chains (run 018) | `make node-scan-shift`, `make cluster-scan-shift` |
+| Flat timing across the hierarchy | met | func slow setup -106.8 ps (232 endpoints), func hold met; shift hold -35.2 ps slow and -25.7 ps fast (2 endpoints); listed | `make flat-timing`, run 019 |
+| Scan shift, every chain | passes | node 8 chains (run 007), top 8 chains (run 019, reordered chains with their lockup latches) | `make node-scan-shift`, `make cluster-scan-shift` |
 | Coverage | 90% lines and branches | cluster 100% / 99.5%, node 100% / 99.1% (in CI) | sign-off coverage check |
 | Mutants | 26 of 30, 14 of 20 | passed at both levels; cluster 28 of 30 and 19 of 20 on the RTL of commit 53f273d | sign-off mutants check |
 | ECO revision (10 ps hold, 140 ps transition) | met | node: forecast 1 endpoint below 11 ps (run 012); the ECO stage (`make node-eco`) changed 0.92% of instances and met hold at +0.04 ps in its own extraction; its first route stopped on 688 violations, the second reached none but the stage stopped before writing its database, so the revision has no sign-off; rerun on run 017's node with the same repair, its route stopped twice on DRT-1231 at pins the change did not touch and its third attempt had not finished when the session's runs ended; in run 018 the first route reached 703 violations after two passes and stopped on DRT-1231 at the same two pins, and the second attempt was stopped at 4,533 to let the top finish | runs 012, 015, 017, 018 |
