@@ -207,8 +207,10 @@ inputs, against clk_axi's mean); the flow repairs the func mode only.
 Run 018's own DRC deck run, stopped in that session, was run again to
 its end at the start of this one (``--only drc``, ``-j 6``, 45 min):
 PASS, with 189,189 markers in 18 rules that stock blocks break too, not
-judged, on 367 of the die's 1,833 windows. The deck's run on run 019's
-layout is recorded below when it has ended.
+judged, on 367 of the die's 1,833 windows. The deck's own run on run 019's
+layout (``--only drc``, ``-j 4``, beside the other checks, 60 min) reads
+PASS, 3 of 3 items, with 189,665 markers in the same 18 rules not judged,
+on the same 367 windows.
 Sign-off's figures: 34,171 top cells at synthesis, 52,588 placed,
 7,495.7 um2 of standard cells, 744,310 um of wire, 221.66 mW, 40,901
 timed endpoints.

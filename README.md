@@ -22,7 +22,7 @@ figures. The top was rebuilt from run 018's placement and routed in run
 latches where they change clock, two-pin nets are led round the macros,
 node 0's clock lands on its aim, and a hook repairs slew and hold after
 global routing. Its sign-off, run without the DRC deck, which ran on its
-own, reads SIGNOFF FAIL with 21 groups passed: structure failed on the
+own and passes, reads SIGNOFF FAIL with 21 groups passed: structure failed on the
 four new latches, which the configuration now lists (`--only structure`
 then passes). Func hold now passes at every corner (from -67.2 ps at FF),
 5 pins are over the transition limit (from 80) and the hold buffers are
@@ -54,7 +54,7 @@ measured so far, with the run that made it.
 | Port register skew | at most 5% of the period | node 62.3 ps on 27 of 1,753 registers against 47 ps, three attempts (listed); top 70.5 ps on 19 of 3,315 (listed) | runs 012, 019 |
 | Clock pin slew | 60 ps at TT | node 73.2 ps on 8 pins, listed; top 72.8 ps on 1 pin, listed | runs 012, 019 |
 | IR drop | node 1%, top 2% | node 0.70% VDD, 0.76% VSS; top 1.12% VDD, 0.90% VSS | runs 012, 019 |
-| DRC, LVS | clean | node clean (run 018); top LVS clean (run 018), DRC clean in the judged rules on the 367 of 1,833 windows that the deck ran in run 017, stopped after 57 of 367 windows in run 018 | runs 017, 018 |
+| DRC, LVS | clean | node clean (run 018); top LVS clean and DRC clean in the judged rules on the 367 of 1,833 windows that the deck runs (run 019; run 018's layout too, its deck run to the end this time) | runs 018, 019 |
 | Flat timing across the hierarchy | met | func slow setup -106.8 ps (232 endpoints), func hold met; shift hold -35.2 ps slow and -25.7 ps fast (2 endpoints); listed | `make flat-timing`, run 019 |
 | Scan shift, every chain | passes | node 8 chains (run 007), top 8 chains (run 019, reordered chains with their lockup latches) | `make node-scan-shift`, `make cluster-scan-shift` |
 | Coverage | 90% lines and branches | cluster 100% / 99.5%, node 100% / 99.1% (in CI) | sign-off coverage check |
