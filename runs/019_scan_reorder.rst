@@ -211,6 +211,13 @@ judged, on 367 of the die's 1,833 windows. The deck's own run on run 019's
 layout (``--only drc``, ``-j 4``, beside the other checks, 60 min) reads
 PASS, 3 of 3 items, with 189,665 markers in the same 18 rules not judged,
 on the same 367 windows.
+
+With the pending rows restated at these figures and the latches listed,
+the full run (``signoff run signoff/prec_cluster.toml --record -j 8``,
+44 min, beside the node's ECO) reads SIGNOFF OPEN with 23 groups passed,
+drc among them; open are equiv, rtl, slack, clocks, electrical and
+levels, every miss under a row of ``signoff/pending``. It wrote the top's
+figures to ``runs/signoff.csv``.
 Sign-off's figures: 34,171 top cells at synthesis, 52,588 placed,
 7,495.7 um2 of standard cells, 744,310 um of wire, 221.66 mW, 40,901
 timed endpoints.
@@ -256,6 +263,36 @@ the stage up to routing, on the node of run 018, showed the repair of
 runs 015 to 018 (425 buffers added, 91 cells resized, 893 nets), the two
 pins of the DRT-1231 stops on cells that the change did not touch, with
 no new neighbour within 0.3 um in their row or the rows they abut, and their nets among those routed again.
-The full route ran on four threads beside the top's sign-off; its first
-pass read 11,090 violations (the node's own route: 9,993). Its end is
-recorded below when it has come.
+The full route ran on four threads beside the top's route and sign-off,
+40,892 nets (sign-off's count), in seven passes (11,090, 1,156, 863, 20,
+3, 3, 0 violations); the stage took 2 h 16 min and wrote the revision's
+database and GDS (``make node-eco``). Its own extraction after routing
+read setup -7.8 ps and hold -0.2 ps (before routing +9.5 and +6.2 ps).
+
+The revision's sign-off (``signoff run signoff/prec_node_eco.toml -j 4
+--record``, 19 min) reads SIGNOFF FAIL with 25 groups passed, among them
+drc, lvs, equiv, bench, coverage, mutants, ir and the goals (0.996% of
+instances changed against 5%, no cell removed); failed:
+
+================  ========================================================
+Group             Result
+================  ========================================================
+slack             output setup -6.7 ps at SS on 2 of 465 endpoints
+                  (``u_chain_adder/chain_out_data[27]``); hold -0.19 ps at
+                  FF on 1 endpoint (``u_channel_store/load_data[8]`` into
+                  an SRAM write data pin), in func and shift
+electrical        14 pins over the ECO's 0.14 ns at SS (6 at TT and FF),
+                  worst ``clock_split_buffer_2`` A 0.1725 ns, a clock pin
+                  of the frozen tree
+clocks            the base node's open items: port skew 61.9 ps at SS on
+                  27 of 1,753 port registers, clock pin slew 73.7 ps at
+                  TT, both at ``u_control``
+frozen            the ``except`` names of fill cells (``FILLER_*``,
+                  ``ECO_FILL_*``) match no change
+================  ========================================================
+
+The run wrote the revision's figures to ``runs/signoff.csv``. The
+revision's configuration has no pending rows, so the base's open clock
+items fail there. Whether the ECO's transition limit should apply
+to the clock pins of a frozen tree was not settled; the rows were not
+added.

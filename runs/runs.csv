@@ -53,4 +53,5 @@ cluster-route-18,2026-12-25,prec_cluster,final (sign-off without drc),-100.4,-21
 node-eco-18,2026-12-25,prec_node,ECO detailed route (stopped),,,,,703,,3ec9efb,018_tree_balance.rst
 cluster-cts-19,2026-12-25,prec_cluster,clock tree (repaired; chains reordered by clock net),-78.3,-1259.4,-47.2,,,,bc565ca,019_scan_reorder.rst
 cluster-grt-19,2026-12-25,prec_cluster,global route (with repair after routing),-90.7,-5994.7,14.3,0,,,4a09619,019_scan_reorder.rst
-cluster-route-19,2026-12-25,prec_cluster,final (sign-off; drc run on its own),-95.2,-2254.0,-66.3,0,0,7495.7,4a09619,019_scan_reorder.rst
+cluster-route-19,2026-12-25,prec_cluster,final (full sign-off with --record),-95.2,-2254.0,-66.3,0,0,7495.7,4a09619,019_scan_reorder.rst
+node-eco-19,2026-12-25,prec_node,ECO revision (every signal net routed again; sign-off),-6.7,-9.9,-0.2,,0,6843.1,50c8535,019_scan_reorder.rst

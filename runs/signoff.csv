@@ -1,19 +1,19 @@
 name,figure,value
 prec_cluster,bench_iteration_cycles,32
 prec_cluster,bench_round_trip_cycles,13
-prec_cluster,cell_area_um2,7596.72
+prec_cluster,cell_area_um2,7495.65
 prec_cluster,core_area_um2,174874
 prec_cluster,die_area_um2,176762
 prec_cluster,excepted_endpoints,12
 prec_cluster,exceptions,5
-prec_cluster,hold_slack_ns,-0.100846
+prec_cluster,hold_slack_ns,-0.066286
 prec_cluster,max_delays_ns,0.943
 prec_cluster,period_ns,0.943
-prec_cluster,power_mw,220.807
-prec_cluster,setup_slack_ns,-0.099745
+prec_cluster,power_mw,221.659
+prec_cluster,setup_slack_ns,-0.095223
 prec_cluster,synth_cells,34171
-prec_cluster,timed_endpoints,40893
-prec_cluster,wire_length_um,732144
+prec_cluster,timed_endpoints,40901
+prec_cluster,wire_length_um,744309
 prec_node,bench_iteration_cycles,32
 prec_node,bench_round_trip_cycles,13
 prec_node,cell_area_um2,6800.24
@@ -28,3 +28,18 @@ prec_node,setup_slack_ns,0.009421
 prec_node,synth_cells,43121
 prec_node,timed_endpoints,21318
 prec_node,wire_length_um,301362
+prec_node_eco,bench_iteration_cycles,32
+prec_node_eco,bench_round_trip_cycles,13
+prec_node_eco,cell_area_um2,6843.11
+prec_node_eco,core_area_um2,21297.9
+prec_node_eco,die_area_um2,21933.6
+prec_node_eco,eco_changed_pct,0.996488
+prec_node_eco,excepted_endpoints,0
+prec_node_eco,exceptions,2
+prec_node_eco,hold_slack_ns,-0.000187
+prec_node_eco,period_ns,0.943
+prec_node_eco,power_mw,50.3706
+prec_node_eco,setup_slack_ns,-0.006693
+prec_node_eco,synth_cells,43121
+prec_node_eco,timed_endpoints,21318
+prec_node_eco,wire_length_um,298708
