@@ -106,13 +106,13 @@ Hold buffers (own check, grt)     10,612, 10.08%      6,738, 6.55%
 
 Node 0 was fed from ``delaynet_145_clk_core`` on the register
 tree's root chain, 253.5 um away through five repeaters; its aim is now
-within 3 ps, as are the other three nodes'. At global route the four
+within 3 ps, and the other three nodes' within 5 ps. At global route the four
 node pins read 386.2 to 395.5 ps, within 9.3 ps of one another.
 
 Hold repair after the tree started at -96.4 ps on 3,466 endpoints (run
 018: -88.2 ps on 6,488) and stopped with RSZ-0064 at -47.2 ps on 37 scan
-inputs at fast, all of whose setup slack was large (+736 ps on the worst,
-``u_error_unit/local_write_q[1]`` SI); why it stopped was not read. The
+inputs at fast; the worst of them (``u_error_unit/local_write_q[1]`` SI)
+had +736 ps of setup slack, and why repair stopped was not read. The
 hook after global routing repaired hold on 388 endpoints with 55 buffers
 and ended at its margin; its first ``repair_design`` round took 595 s
 (240 nets, 385 buffers), more than the 38 s of the trial on run 018's
@@ -124,7 +124,7 @@ placement (``build/cluster_z``, the hook with prints added), read the
 clk_core registers' mean at 630.1 to 639.5 ps from the gate moves to the
 end of repair, and the gated branches of ``clock_gate_copy_68`` and
 ``_78`` at 622 to 627 ps; the hook's own free-running mean reads 689.7
-ps at the end, an artefact of its walk after the leaf and partition
+ps at the end, an artifact of its walk after the leaf and partition
 steps, which no step after the gate moves uses.
 
 Route and sign-off
@@ -193,8 +193,8 @@ SS, of which about 290 ps are hold buffers). Sign-off's reference
 register stands at the clock mean and the capture register 6 ps before
 it; with the derates the capture clock reads 94.7 ps before the
 reference's, which leaves the path 284 ps. At FF the same input's hold
-slack is +81 ps into ``skid_data_q[142]`` D, its other end. The hold buffers were put in by the repair after the
-tree; the repair constraints read the input budgets from one reference
+slack is +81 ps into ``skid_data_q[142]`` D, its other end. The hold
+buffers were put in by the repair after the tree; the repair constraints read the input budgets from one reference
 register for both corners (``at_mean_arrival`` at the slow arrivals,
 ``u_node3_receiver/out_data[30]`` at the tree), where sign-off takes the
 mean of each corner. That this over-repair is the cause was read from
@@ -217,8 +217,7 @@ the full run (``signoff run signoff/prec_cluster.toml --record -j 8``,
 44 min, beside the node's ECO) reads SIGNOFF OPEN with 23 groups passed,
 drc among them; open are equiv, rtl, slack, clocks, electrical and
 levels, every miss under a row of ``signoff/pending``. It wrote the top's
-figures to ``runs/signoff.csv``.
-Sign-off's figures: 34,171 top cells at synthesis, 52,588 placed,
+figures to ``runs/signoff.csv``. Sign-off's figures: 34,171 top cells at synthesis, 52,588 placed,
 7,495.7 um2 of standard cells, 744,310 um of wire, 221.66 mW, 40,901
 timed endpoints.
 
@@ -262,7 +261,8 @@ keeping their wires (``ECO_REROUTE = signal``, commit 50c8535). A probe of
 the stage up to routing, on the node of run 018, showed the repair of
 runs 015 to 018 (425 buffers added, 91 cells resized, 893 nets), the two
 pins of the DRT-1231 stops on cells that the change did not touch, with
-no new neighbour within 0.3 um in their row or the rows they abut, and their nets among those routed again.
+no new neighbour within 0.3 um in their row or the rows they abut, and
+their nets among those routed again.
 The full route ran on four threads beside the top's route and sign-off,
 40,892 nets (sign-off's count), in seven passes (11,090, 1,156, 863, 20,
 3, 3, 0 violations); the stage took 2 h 16 min and wrote the revision's
@@ -281,9 +281,11 @@ slack             output setup -6.7 ps at SS on 2 of 465 endpoints
                   (``u_chain_adder/chain_out_data[27]``); hold -0.19 ps at
                   FF on 1 endpoint (``u_channel_store/load_data[8]`` into
                   an SRAM write data pin), in func and shift
-electrical        14 pins over the ECO's 0.14 ns at SS (6 at TT and FF),
-                  worst ``clock_split_buffer_2`` A 0.1725 ns, a clock pin
-                  of the frozen tree
+electrical        14 pins over the ECO's 0.14 ns at SS (6 at TT and FF):
+                  six clock pins of the frozen tree, worst
+                  ``clock_split_buffer_2`` A 0.1725 ns, and eight data
+                  pins in ``u_channel_store`` and ``u_lanes`` up to
+                  0.153 ns
 clocks            the base node's open items: port skew 61.9 ps at SS on
                   27 of 1,753 port registers, clock pin slew 73.7 ps at
                   TT, both at ``u_control``
