@@ -31,7 +31,7 @@ does not repair in that mode), port skew 70.5 ps at SS on 19 registers
 and one clock pin at 72.8 ps (run record 019). The node's ECO revision,
 which now routes every signal net again, reached a routed database for
 the first time; its sign-off reads SIGNOFF FAIL (output setup -6.7 ps on
-2 endpoints, hold -0.19 ps on 1, 14 clock pins over the ECO's 0.14 ns,
+2 endpoints, hold -0.19 ps on 1, 14 pins over the ECO's 0.14 ns, six of them clock pins,
 the base's clock items; run record 019). Every miss is listed in `signoff/pending`. Closure changes to the
 RTL go in `rtl/` with their reason (doc/plan.rst, section 8).
 
@@ -59,7 +59,7 @@ measured so far, with the run that made it.
 | Scan shift, every chain | passes | node 8 chains (run 007), top 8 chains (run 019, reordered chains with their lockup latches) | `make node-scan-shift`, `make cluster-scan-shift` |
 | Coverage | 90% lines and branches | cluster 100% / 99.5%, node 100% / 99.1% (in CI) | sign-off coverage check |
 | Mutants | 26 of 30, 14 of 20 | passed at both levels; cluster 28 of 30 and 19 of 20 on the RTL of commit 53f273d | sign-off mutants check |
-| ECO revision (10 ps hold, 140 ps transition) | met | node: forecast 1 endpoint below 11 ps (run 012); the ECO stage (`make node-eco`) changed 0.92% of instances and met hold at +0.04 ps in its own extraction; its first route stopped on 688 violations, the second reached none but the stage stopped before writing its database, so the revision has no sign-off; rerun on run 017's node with the same repair, its route stopped twice on DRT-1231 at pins the change did not touch and its third attempt had not finished when the session's runs ended; in run 018 the first route reached 703 violations after two passes and stopped on DRT-1231 at the same two pins, and the second attempt was stopped at 4,533 to let the top finish; in run 019 the stage routes every signal net again, reached zero violations in seven passes and wrote its database; the revision's sign-off reads SIGNOFF FAIL: output setup -6.7 ps (2 endpoints), hold -0.19 ps at FF (1), 14 clock pins over 0.14 ns, the base's clock items and the frozen fill names | runs 012, 015, 017, 018, 019 |
+| ECO revision (10 ps hold, 140 ps transition) | met | node: forecast 1 endpoint below 11 ps (run 012); the ECO stage (`make node-eco`) changed 0.92% of instances and met hold at +0.04 ps in its own extraction; its first route stopped on 688 violations, the second reached none but the stage stopped before writing its database, so the revision has no sign-off; rerun on run 017's node with the same repair, its route stopped twice on DRT-1231 at pins the change did not touch and its third attempt had not finished when the session's runs ended; in run 018 the first route reached 703 violations after two passes and stopped on DRT-1231 at the same two pins, and the second attempt was stopped at 4,533 to let the top finish; in run 019 the stage routes every signal net again, reached zero violations in seven passes and wrote its database; the revision's sign-off reads SIGNOFF FAIL: output setup -6.7 ps (2 endpoints), hold -0.19 ps at FF (1), 14 pins over 0.14 ns (six of them clock pins of the frozen tree), the base's clock items and the frozen fill names | runs 012, 015, 017, 018, 019 |
 
 ## Layout of the repository
 
