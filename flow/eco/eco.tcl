@@ -8,6 +8,10 @@ set reports  $::env(ECO_REPORTS)
 set level    $::env(DESIGN_NAME)
 set corners  $::env(ECO_CORNERS)
 set margin   $::env(ECO_HOLD_MARGIN)
+# The repair aims past the level's margins by what routing the signal
+# nets again costs (ECO_ROUTE_HOLD, ECO_SETUP_MARGIN, in ps).
+set hold_aim  [expr {$margin + $::env(ECO_ROUTE_HOLD)}]
+set setup_aim $::env(ECO_SETUP_MARGIN)
 file mkdir $results $reports
 
 # Fill, taps and macros carry no logic of the level.
@@ -143,17 +147,17 @@ global_route -start_incremental
 # Hold repair stops where setup would fail, and setup is repaired after
 # it only where a slew fix cost some.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
-repair_timing -hold -hold_margin $margin -setup_margin 0 \
+repair_timing -hold -hold_margin $hold_aim -setup_margin 0 \
   -max_buffer_percent $::env(ECO_BUFFER_PERCENT) \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
-repair_timing -setup -setup_margin 0 \
+repair_timing -setup -setup_margin $setup_aim \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 
 # repair_timing -hold leaves a few endpoints in each round (RSZ-0064).
 # Each gets a buffer of its own on its load pin.
 set leftovers 0
 set mended {}
-foreach path [find_timing_paths -path_delay min -group_path_count 500 -slack_max [expr {$margin - 0.1}]] {
+foreach path [find_timing_paths -path_delay min -group_path_count 500 -slack_max [expr {$hold_aim - 0.1}]] {
   set pin [get_property $path endpoint]
   set name [get_full_name $pin]
   if {[dict exists $mended $name] || [get_property $pin direction] ne "input"} continue

@@ -12,6 +12,8 @@ export ECO_SPEF_NAMES     = slow SS typical TT fast FF
 export ECO_HOLD_MARGIN    = 0
 export ECO_HOLD_BUFFER    = BUFx2_ASAP7_75t_R
 export ECO_SLEW_MARGIN    = 15
+export ECO_ROUTE_HOLD     = 0
+export ECO_SETUP_MARGIN   = 0
 export ECO_BUFFER_PERCENT = 4
 export ECO_CHANGE_PERCENT = 5
 
