@@ -66,13 +66,58 @@ for {set round 0} {$round < $::env(GRT_REPAIR_ROUNDS)} {incr round} {
 }
 report_check_types -max_slew -max_capacitance -violators -digits 1
 
-# Hold, at its margin, on the routed parasitics
+# ---------------------------------------------------------------------
+# Setup and hold in both modes
+# ---------------------------------------------------------------------
+
+source flow/prec_cluster/grt_hold.tcl
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+# Hold buffers that the routed clock no longer needs leave the paths
+# that miss setup (grt_hold.tcl). A later repair in the same session
+# stopped on EST-0104 until the parasitics were estimated from
+# placement once and then from the routes again.
+global_route -start_incremental
+strip_spare_hold [expr {$::env(HOLD_SLACK_MARGIN) + $::env(HOLD_STRIP_GUARD)}]
+global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_strip.rpt
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+utl::info FLW 896 "[drop_emptied_nets] emptied nets dropped."
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+
+# Setup, then hold, each at its margin, on the routed parasitics
+global_route -start_incremental
+repair_timing_helper -setup
+detailed_placement
+global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_setup.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
 global_route -start_incremental
 repair_timing_helper -hold
 detailed_placement
 global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_hold.rpt
 estimate_parasitics -global_routing
+
+# Hold in scan shift, read in a session of its own (grt_hold.tcl)
+global_route -start_incremental
+mend_shift_hold $::env(HOLD_SLACK_MARGIN) $::env(SHIFT_HOLD_BUFFER) \
+  {*}$::env(SHIFT_HOLD_DELAYS) $::env(SETUP_SLACK_MARGIN)
+detailed_placement
+global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_shift.rpt
+estimate_parasitics -global_routing
+set left [shift_hold_slacks after $::env(HOLD_SLACK_MARGIN)]
+utl::info FLW 897 "[dict size $left] endpoints under $::env(HOLD_SLACK_MARGIN) ps of hold in\
+  shift after the mend."
 check_placement -verbose
 
 report_worst_slack -max -digits 1
