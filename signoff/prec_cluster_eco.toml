@@ -24,13 +24,13 @@ gds   = "$eco/6_final.gds"
 
 # The ECO may move cells within its budget of changed instances, which a
 # goal below bounds, so placement is not kept. Fill cells give way to new
-# and resized cells. scripts/eco_frozen compares what no key here covers:
-# macro places, supply wires and clock-net wiring.
+# and resized cells; the frozen check does not count them as changes (the
+# node's ECO sign-off in run 019 read except names for them as matching
+# none), so they need no except. scripts/eco_frozen compares what no key
+# here covers: macro places, supply wires and clock-net wiring.
 [frozen]
 start  = "$base/6_final.odb"
 keep   = ["ports", "clock_tree", "logic", "pins", "pin_order", "outline"]
-except = ["FILLER_*", "ECO_FILL_*"]
-reason = "fill cells are removed under new and resized cells and placed again in the gaps that are left"
 
 # ---------------------------------------------------------------------
 # Modes

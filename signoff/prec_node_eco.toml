@@ -22,13 +22,13 @@ gds   = "$eco/6_final.gds"
 
 # The ECO may move cells within its budget of changed instances, which a
 # goal below bounds, so placement is not kept. Fill cells give way to new
-# and resized cells. scripts/eco_frozen compares what no key here covers:
-# macro places, supply wires and clock-net wiring.
+# and resized cells; the frozen check does not count them as changes (run
+# 019 read its except names for them as matching none), so they need no
+# except. scripts/eco_frozen compares what no key here covers: macro
+# places, supply wires and clock-net wiring.
 [frozen]
 start  = "$base/6_final.odb"
 keep   = ["ports", "clock_tree", "logic", "pins", "pin_order", "outline"]
-except = ["FILLER_*", "ECO_FILL_*"]
-reason = "fill cells are removed under new and resized cells and placed again in the gaps that are left"
 
 # ---------------------------------------------------------------------
 # Modes
@@ -47,7 +47,9 @@ sdc  = ["constraints/prec_node_shift_eco.sdc"]
 # ---------------------------------------------------------------------
 
 # Hold uncertainty of 10 ps in both modes. The transition limit of
-# 140 ps is set in the SDC, which the electrical check reads.
+# 140 ps is set in the SDC, which the electrical check reads; the key
+# timing.max_slew_ns is the locked limits' (signoff validate: "already
+# set, to another value, by an included file").
 [[timing.clock]]
 name           = "clk_core"
 modes          = ["func"]

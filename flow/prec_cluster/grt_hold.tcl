@@ -128,39 +128,80 @@ proc strip_spare_hold {aim} {
 # reconvergence credit, missed hold in shift by up to 66 ps at SS in run
 # 019. One session holds one mode here (a second mode in the same session
 # crashed the timer), so a child session reads the database with the
-# shift constraints and lists each endpoint's hold slack at each scene
-# (shift_hold.tcl). Each endpoint under aim gets a chain of hold buffers
-# on its load pin, as many as the larger need of the two scenes calls for
-# at each buffer's least delay there, where its func setup slack at slow
-# leaves room for them at their greatest delay.
-proc shift_hold_slacks {tag aim} {
+# shift constraints and lists what each endpoint short of its aim needs
+# at each scene (shift_hold.tcl). Paths from SHIFT_HOLD_PORTS aim higher,
+# SHIFT_HOLD_PORT_EXTRA ps above the margin: on run 019's routes
+# sign-off read rst_axi_n into its synchronizer at -66.3 ps at SS, where
+# the flow's shift constraints on the global route read -15.5 ps, since
+# sign-off's reference register sat 15 ps before the mean and the routed
+# tree put the synchronizer's leaf later. Each endpoint gets a chain of
+# hold buffers on its load pin, as many as the larger need of the two
+# scenes calls for at each buffer's least delay there, where its func
+# setup slack at slow leaves room for them at their greatest delay.
+proc shift_hold_needs {tag aim port_aim} {
   set odb $::env(RESULTS_DIR)/5_1_grt_shift.odb
   set table $::env(REPORTS_DIR)/shift_hold_$tag.tsv
   write_db $odb
   set ::env(SHIFT_HOLD_ODB) $odb
   set ::env(SHIFT_HOLD_TABLE) $table
   set ::env(SHIFT_HOLD_AIM) $aim
+  set ::env(SHIFT_HOLD_PORT_AIM) $port_aim
   set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : [info nameofexecutable]}]
   exec $openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) \
     flow/prec_cluster/shift_hold.tcl > $::env(LOG_DIR)/5_1_shift_hold_$tag.log 2>@1
   file delete $odb
-  set slacks {}
+  set needs {}
   set channel [open $table]
   gets $channel
   while {[gets $channel line] >= 0} {
-    lassign [split $line \t] scene pin slack
-    dict set slacks $pin $scene $slack
+    lassign [split $line \t] scene pin need
+    dict set needs $pin $scene $need
   }
   close $channel
-  return $slacks
+  return $needs
 }
 
-proc mend_shift_hold {aim cell least_slow least_fast most_slow setup_margin} {
-  set slacks [shift_hold_slacks before $aim]
+# The AXI registers are clocked through the divider's gate, which shift
+# holds open; OpenSTA passes no edge through an ICG whose enable is held
+# at 1, so the child session leaves them untimed. Their inputs are read
+# in func instead, where the reference register shares the divider's
+# branch: sign-off's func hold slack on axi_wdata[1] (+41.2 ps at SS in
+# run 019) exceeded its shift slack (-34.4 ps) by that branch's
+# reconvergence credit (76.5 ps). Paths from SHIFT_FUNC_PORTS therefore
+# aim SHIFT_FUNC_PORT_EXTRA ps above the margin in func.
+proc func_port_needs {ports aim} {
+  set needs {}
+  foreach scene {slow fast} {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -from $ports \
+                    -group_path_count 100000 -endpoint_path_count 1 -slack_max $aim] {
+      set name [get_full_name [get_property $path endpoint]]
+      dict set needs $name $scene [expr {$aim - [get_property $path slack]}]
+    }
+  }
+  return $needs
+}
+
+proc merge_needs {first second} {
+  dict for {name scenes} $second {
+    dict for {scene need} $scenes {
+      if {![dict exists $first $name $scene] || [dict get $first $name $scene] < $need} {
+        dict set first $name $scene $need
+      }
+    }
+  }
+  return $first
+}
+
+proc mend_shift_hold {aim port_aim func_ports func_aim cell least_slow least_fast most_slow setup_margin} {
+  set needs [shift_hold_needs before $aim $port_aim]
+  set func_needs [func_port_needs $func_ports $func_aim]
+  utl::info FLW 898 "[dict size $func_needs] endpoints from [llength $func_ports] func ports\
+    short of $func_aim ps of hold in func."
+  set needs [merge_needs $needs $func_needs]
   set mended 0
   set buffers 0
   set short {}
-  dict for {name scenes} $slacks {
+  dict for {name scenes} $needs {
     set pin [get_pins -quiet $name]
     if {$pin eq "" || [get_property $pin direction] ne "input"} continue
     set net [get_nets -quiet -of_objects $pin]
@@ -168,8 +209,7 @@ proc mend_shift_hold {aim cell least_slow least_fast most_slow setup_margin} {
     set count 0
     foreach {scene least} [list slow $least_slow fast $least_fast] {
       if {![dict exists $scenes $scene]} continue
-      set need [expr {$aim - [dict get $scenes $scene]}]
-      set count [expr {max($count, int(ceil($need / $least)))}]
+      set count [expr {max($count, int(ceil([dict get $scenes $scene] / $least)))}]
     }
     if {$count < 1} continue
     set room [expr {int(floor(([slack_through $pin slow max] - $setup_margin) / $most_slow))}]
@@ -177,15 +217,21 @@ proc mend_shift_hold {aim cell least_slow least_fast most_slow setup_margin} {
       lappend short [format "%s (%d of %d)" $name [expr {max($room, 0)}] $count]
       set count $room
     }
+    # Each buffer is placed a little further from the pin than the last:
+    # at one place, the second of a chain stopped the resizer (SIGFPE).
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found px py
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     for {set k 0} {$k < $count} {incr k} {
       set net [get_nets -of_objects $pin]
-      insert_buffer -buffer_cell $cell -net $net -load_pins $pin \
+      set x [expr {$px / double($dbu) - 0.5 * ($k + 1)}]
+      set y [expr {$py / double($dbu)}]
+      insert_buffer -buffer_cell $cell -net $net -load_pins $pin -location [list $x $y] \
         -buffer_name shift_hold_${mended}_$k -net_name shift_hold_net_${mended}_$k
       incr buffers
     }
     if {$count > 0} { incr mended }
   }
-  utl::info FLW 894 "[dict size $slacks] endpoints under $aim ps of hold in shift; $mended\
+  utl::info FLW 894 "[dict size $needs] endpoints short of their hold aim in shift; $mended\
     mended with $buffers buffers."
   foreach entry $short {
     utl::warn FLW 895 "Func setup leaves room for fewer shift hold buffers than needed: $entry."

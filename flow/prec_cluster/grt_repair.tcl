@@ -109,15 +109,17 @@ estimate_parasitics -global_routing
 
 # Hold in scan shift, read in a session of its own (grt_hold.tcl)
 global_route -start_incremental
-mend_shift_hold $::env(HOLD_SLACK_MARGIN) $::env(SHIFT_HOLD_BUFFER) \
-  {*}$::env(SHIFT_HOLD_DELAYS) $::env(SETUP_SLACK_MARGIN)
+set port_aim [expr {$::env(HOLD_SLACK_MARGIN) + $::env(SHIFT_HOLD_PORT_EXTRA)}]
+set func_ports [get_ports $::env(SHIFT_FUNC_PORTS) -filter "direction == input"]
+set func_aim [expr {$::env(HOLD_SLACK_MARGIN) + $::env(SHIFT_FUNC_PORT_EXTRA)}]
+mend_shift_hold $::env(HOLD_SLACK_MARGIN) $port_aim $func_ports $func_aim \
+  $::env(SHIFT_HOLD_BUFFER) {*}$::env(SHIFT_HOLD_DELAYS) $::env(SETUP_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_shift.rpt
 estimate_parasitics -global_routing
-set left [shift_hold_slacks after $::env(HOLD_SLACK_MARGIN)]
-utl::info FLW 897 "[dict size $left] endpoints under $::env(HOLD_SLACK_MARGIN) ps of hold in\
-  shift after the mend."
+set left [shift_hold_needs after $::env(HOLD_SLACK_MARGIN) $port_aim]
+utl::info FLW 897 "[dict size $left] endpoints short of their hold aim in shift after the mend."
 check_placement -verbose
 
 report_worst_slack -max -digits 1
