@@ -81,10 +81,15 @@ $(CLUSTER_SYNTH): $(CLUSTER_STAMPS)/synth
 # Floorplan
 # ---------------------------------------------------------------------
 
-# Outline, nodes, SRAMs, notch, scan flops, pins, regions and power grid
+# Outline, nodes, SRAMs, notch, scan flops, pins, regions and power grid.
+# The stage reads these hooks only; with every top hook listed, a change
+# to a later stage's hook ran the floorplan again (to the same database)
+# in runs 019 and 020.
+CLUSTER_FLOORPLAN_TCL := $(addprefix flow/prec_cluster/,floorplan.tcl geometry.tcl scan_insert.tcl \
+                         pins.tcl pdn.tcl)
 $(CLUSTER_STAMPS)/floorplan: $(CLUSTER_SYNTH) FORCE
 	$(call stamp,$^ $(CLUSTER_VIEWS)/prec_node.lef $(CLUSTER_CONFIG) \
-	  $(wildcard flow/prec_cluster/*.tcl),$(CLUSTER_SETTINGS))
+	  $(CLUSTER_FLOORPLAN_TCL),$(CLUSTER_SETTINGS))
 
 $(CLUSTER_FLOORPLAN): $(CLUSTER_STAMPS)/floorplan
 	$(CLUSTER_ORFS) do-floorplan
