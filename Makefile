@@ -247,8 +247,11 @@ CLUSTER_AREA_ODB ?= $(CLUSTER_RESULTS)/6_final.odb
 node-area:
 	bash scripts/area_report/run.sh $(NODE_AREA_ODB) build/reports/node_area.tsv
 
+# The top's hook after global routing adds shift hold buffers of its own
+# names (grt_hold.tcl), which count as hold buffers too.
 cluster-area:
-	bash scripts/area_report/run.sh $(CLUSTER_AREA_ODB) build/reports/cluster_area.tsv
+	bash scripts/area_report/run.sh $(CLUSTER_AREA_ODB) build/reports/cluster_area.tsv \
+	  --hold-names '^(hold[0-9]+|shift_hold_[0-9]+_[0-9]+)$$'
 
 # ---------------------------------------------------------------------
 # Scan shift simulation
