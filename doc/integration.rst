@@ -19,12 +19,14 @@ uncertainty and a 200 ps transition limit on data nets. The ECO revision is
 made from the base by a script on each level's routed database and is timed
 with 10 ps and 140 ps. Section 10 compares them.
 
-Neither revision is signed off yet. Figures in these notes name the run
-that measured them: runs 007 (node) and 011 (top) are the project's run
-records, and the ECO trial is the ECO script's run on those two databases.
-Figures that rest on the SRAMs' typical-only timing views or on the
-specification's SRAM power figures are marked as estimates. Every open item
-is collected in section 11.
+Neither revision is signed off yet. Every figure in these notes names the
+run that measured it. The node's figures come from run 012, its closure
+pass, which run 018 rebuilt from committed files with the same results.
+The top's figures come from run 019, built on that node. The node's ECO
+revision was routed and taken through sign-off for the first time in run
+019, and the top's ECO has not been run. Figures that rest on the SRAMs'
+typical-only timing views or on the specification's SRAM power figures
+are marked as estimates. Every open item is collected in section 11.
 
 2. Deliverables
 ===============
@@ -128,21 +130,26 @@ in scan shift. The cluster's ports are timed against the mean arrival of
 ``clk`` at the top's registers, so the chip's tree should deliver ``clk``
 to the pin early by the cluster's insertion delay. The insertion delay
 (mean clock arrival at the registers, from the ``clk`` pin) is listed
-below for each corner.
+below for each corner, with the run that measured it.
 
-============  ==============  ==============  ==============  =================
-Corner        Top,            Top,            Node,           Run
-              ``clk_core``    ``clk_axi``     ``clk``
-============  ==============  ==============  ==============  =================
-SS            546.5 ps        640.4 ps        287.2 ps        011 (top), 007
-TT            422.0 ps        495.8 ps        215.6 ps        011 (top), 007
-FF            353.9 ps        417.4 ps        177.0 ps        011 (top), 007
-============  ==============  ==============  ==============  =================
+============  ====================  ====================  ====================
+Corner        Top, ``clk_core``     Top, ``clk_axi``      Node, ``clk``
+============  ====================  ====================  ====================
+SS            584 ps (run 019)      not measured          287.9 ps (run 012)
+TT            not measured          not measured          215.6 ps (run 007)
+FF            not measured          not measured          177.0 ps (run 007)
+============  ====================  ====================  ====================
 
-The node's figure is measured from its own ``clk`` pin. Inside the
-cluster each node's clock pin is fed from the top's tree. The spread of
-the port registers around the mean is an open item (section 11): up to
-228 ps in the top (run 011) and 61 ps in the node (run 007), against 47 ps.
+The SS figures are the means that sign-off's port-skew check reads. The
+top's tree has been rebuilt since run 011, and no later record gives its
+mean at TT and FF or that of ``clk_axi``. On run 018's top, run 019's
+record reads the two clocks' means at 587 ps and 578 ps at SS. The node's
+figure is measured from its own ``clk`` pin. Inside the cluster each
+node's clock pin is fed from the top's tree.
+
+The spread of the port registers around the mean is an open item
+(section 11). At SS it reaches 70.5 ps in the top (run 019) and 62.3 ps
+in the node (run 012), against 47 ps.
 
 4.2 clk_axi and clk_axi_phase
 -----------------------------
@@ -222,60 +229,88 @@ output, so each chain inverts at every flop. Each level has eight chains.
 In the routed cluster, chain k runs from ``scan_in[k]`` through the top's
 segment k, a lockup latch, then nodes 0, 1, 2 and 3, each ending its
 segment with a lockup latch that opens at the falling edge, and a plain
-register that drives ``scan_out[k]``. The chains as traced and shifted in
-the final netlists are listed below.
+register that drives ``scan_out[k]``.
 
-=======  ============  =======  ======  ==============================
-Chain    Length        Lockup   Parity  Run
-         (flops)       latches
-=======  ============  =======  ======  ==============================
-0        3,298         5        0       011, ``make cluster-scan-shift``
-1        3,302         5        0       011
-2        3,298         5        0       011
-3        3,302         5        0       011
-4        3,302         5        0       011
-5        3,298         5        0       011
-6        3,302         5        0       011
-7        3,303         5        1       011
-=======  ============  =======  ======  ==============================
+Since run 019 the flops of each top segment are grouped by the clock net
+on their clock pins, so that scan neighbours hang on the same leaf. The
+groups follow their mean place in the stitched order, and each is entered
+from the end nearer the element before it. Where a segment passes between
+``clk_axi`` and ``clk_core``, a lockup latch (DLLx1, named
+``scan_cross_lockup_*``) is placed on the launching flop's clock net.
+Every chain keeps its flops and its ends. The top's chains before and
+after the reorder are compared below.
 
-The cluster holds 7,465 scan flops of its own and 4,733 in each node, and
-every one is on a chain. A node alone has chains of 591 and 592 flops (run
-007, ``make node-scan-shift``).
+=======================================  ===========  ===========
+Figure                                   Run 018      Run 019
+=======================================  ===========  ===========
+runs of one clock net, top segments      6,457        1,088
+lockup latches at a change of clock      none         4
+top scan flops on the chains             8,165        8,165
+scan flops on the chains, each node      4,733        4,733
+chains passing the scan shift            8 of 8       8 of 8
+=======================================  ===========  ===========
+
+Run 019's scan shift simulation traced the new latches. On run 018's
+tree the reorder lengthened the chains' wire from 40.7 to 50.1 mm.
+
+No record since run 011 gives the length of each chain. In run 011 the
+chains held 3,298 to 3,303 flops each, with 7,465 top scan flops and five
+lockup latches a chain, so those lengths are not the present ones. A node
+alone has chains of 591 and 592 flops (run 007, ``make node-scan-shift``).
 
 To shift, ``scan_mode`` and ``scan_en`` are held high, ``rst_n`` and
 ``rst_axi_n`` high, and ``clk`` runs at 100 MHz. ``scan_in`` changes after
 the rising edge and ``scan_out`` is sampled before the next one. In test
 mode the divider's gate is open and the synchronized resets are replaced by
 the reset pins. A bit taken at ``scan_in[k]`` appears on ``scan_out[k]`` as
-many ``clk`` cycles later as chain k is long, complemented where the
-parity is 1 (chain 7).
+many ``clk`` cycles later as chain k has flops, complemented where that
+count is odd.
 
 8. Power
 ========
 
 The cluster has one supply, ``VDD`` and ``VSS``, at 0.7 V at TT. Its pins
-are the M9 straps of the mesh, 1.6 um wide every 21.6 um over the whole L,
-with an M8 mesh below them of the same pitch. Each node's supply pins are
-its M6 straps, which the top joins from M7. The supply figures are listed
+are the M9 straps of the mesh, 2 um wide with 1.2 um between them, a pair
+every 6.4 um over the whole L, with an M8 mesh of the same straps below.
+Each node's supply pins are its M6 straps, which the top joins from M7.
+
+VDD and VSS bump pads alternate on a square lattice over the meshes, and
+only pads wholly inside the L and clear of the notch are kept. Each pad
+feeds every M9 strap of its net that lies under it, at points 3 um apart.
+The pattern is listed below, and its feed points stand in
+``signoff/prec_cluster_bumps.toml``.
+
+=====================================  =====================================
+Item                                   Value
+=====================================  =====================================
+pads                                   51 VDD, 50 VSS
+pad size                               16 um square
+lattice pitch                          35.2 um (49.8 um between pads of
+                                       one net, on the diagonals)
+feed points on M9                      510 VDD, 500 VSS
+=====================================  =====================================
+
+Sign-off's drop analysis takes those points as its sources, and run 018
+found every one on its net's M9 strap. The supply figures are listed
 below.
 
 =====================================  ===================================  ==========
 Figure                                 Value                                Run
 =====================================  ===================================  ==========
-cluster power at TT, workload          220.0 mW, estimate                   011
+cluster power at TT, workload          221.66 mW, estimate                  019
 of which SRAMs and nodes (macros)      210.3 mW, estimate                   011
-node power at TT, workload             50.2 mW, estimate                    007
-cluster supply current at 0.7 V        314 mA, estimate (220.0 mW / 0.7 V)  011
-static drop, top, against 2%           5.10% VDD, 8.05% VSS                 011
-static drop, node, against 1%          1.07% VDD, 1.24% VSS                 007
+node power at TT, workload             50.34 mW, estimate                   012
+cluster supply current at 0.7 V        317 mA, estimate (221.66 mW /        019
+                                       0.7 V)
+static drop, top, against 2%           1.12% VDD, 0.90% VSS, estimate       018
+static drop, node, against 1%          0.70% VDD, 0.76% VSS, estimate       012
 =====================================  ===================================  ==========
 
-The power figures are estimates, because the SRAMs are counted with the
-specification's figures (3.0 mW a 256x128, 1.8 mW a 256x64, 1.0 mW a
-64x64). The drop was read with the M9 straps as the sources. The bump
-pattern is not designed yet: the plan places pads over the M8 and M9
-straps, and the drop must then be read again from those pads (section 11).
+The power and drop figures are estimates, because the SRAMs are counted
+with the specification's figures (3.0 mW a 256x128, 1.8 mW a 256x64,
+1.0 mW a 64x64). The top's worst drop lay at node 0's own pins in run 018,
+and run 019's sign-off passes the drop again without a new figure in its
+record. The node's power was the same in runs 017 and 018.
 
 9. Chaining Four Chips
 ======================
@@ -335,71 +370,112 @@ changed instances           none                        at most 5% of a level's,
 constraints                 the base SDC of each mode   the base SDC, then 10 ps and 140 ps
 ==========================  ==========================  ==========================================
 
-The ECO trial ran the node's ECO on the routed database of run 007 with
-the ECO constraints and sign-off's parasitics of that database. Its
-figures are listed below. They are the script's own timing, not a sign-off
-run, and the figures after repair are read before the new nets are routed,
-so they are estimates. The detailed route of the trial stopped twice on
-DRT-1231 (a scan input in lane 3 without an access point), after which the
-script clears that pin's net and routes again. The second route was not
-completed, so the trial has no routed database, no GDS and no sign-off
-run. The ECO will be run again, for the record, on the databases that
-closure signs off. The top's ECO has not been run.
+The node's ECO revision was made in run 019 on the routed node of run
+018, which is identical to run 012. The stage repairs hold to the ECO's
+uncertainty with the node's 6 ps margin and transition to 140 ps, leaves
+every clock cell as it is and then routes every signal net again. The
+attempts of runs 015, 017 and 018, which rerouted only the repaired nets,
+wrote no database. In run 019 the route was clean after seven passes and
+the stage wrote the revision's database and GDS. Its changes are listed
+below.
 
-=====================================  ===================  ===================
-Figure (node, ECO constraints)         Base, run 007        ECO trial, repaired
-=====================================  ===================  ===================
-worst hold slack, FF                   -8.5 ps              +6.0 ps, estimate
-worst hold slack, SS                   +15.6 ps             +15.6 ps, estimate
-worst setup slack, SS                  +3.1 ps              +19.6 ps, estimate
-data pins over 140 ps, SS              115                  1, estimate
-clock pins over 140 ps, SS             12                   12 (frozen)
-cells added (buffers)                                       449 (403 for
-                                                            transition, 46 for
-                                                            hold)
-cells resized                                               92
-cells with Vt swapped, moved                                0, 0
-cells removed, registers added                              0, 0
-changed instances                                           541 of 51,852
-                                                            (1.04%)
-nets rerouted                                               949
-=====================================  ===================  ===================
+=====================================  ==================================  ==========
+Item                                   Count                               Run
+=====================================  ==================================  ==========
+instances of the base                  56,097                              012
+buffers added                          425 (421 for transition, 4 for      015 to 019
+                                       hold)
+cells resized                          91                                  015 to 019
+registers added, cells removed         none                                017, 019
+nets changed by the repair             893                                 015 to 019
+signal nets routed again               40,892                              019
+changed instances, sign-off's count    0.996%, against at most 5%          019
+=====================================  ==================================  ==========
+
+The revision's sign-off reads SIGNOFF FAIL, with 25 groups passed,
+equivalence with the RTL, DRC, LVS and drop among them. Its figures are
+compared below with the base, which is timed with its own constraints.
+
+=====================================  ====================  ====================
+Figure (node, sign-off)                Base, run 012         ECO revision,
+                                                             run 019
+=====================================  ====================  ====================
+verdict                                SIGNOFF OPEN          SIGNOFF FAIL
+worst setup slack, SS                  +9.4 ps               -6.7 ps (2 outputs)
+worst hold slack, FF                   +4.0 ps               -0.19 ps (1)
+pins over the transition limit, SS     0 over 200 ps         14 over 140 ps
+port-register skew, SS                 62.3 ps (27)          61.9 ps (27)
+clock pin slew, TT                     73.2 ps               73.7 ps
+cell area                              6,800.2 um2           6,843.1 um2
+power at TT, workload                  50.34 mW, estimate    50.37 mW, estimate
+=====================================  ====================  ====================
+
+The worst setup miss is the output
+``u_chain_adder/chain_out_data[27]``. The hold miss is
+``u_channel_store/load_data[8]`` into an SRAM write data pin, in both
+modes. Of the 14 pins over 140 ps, eight are data pins in
+``u_channel_store`` and ``u_lanes`` up to 153 ps, and six are clock pins of
+the frozen tree, up to 172.5 ps at ``clock_split_buffer_2``. The clocks
+group fails on the base's two open items, because the revision's
+configuration carries no pending rows. The frozen check fails because its
+exceptions for fill cells match no change. The top's ECO has not been
+run.
 
 11. Open Items
 ==============
 
 The items below are open. Each names the run that showed it.
 
-#. Neither revision is signed off. The node reads SIGNOFF OPEN (run 007)
-   and the top SIGNOFF FAIL (run 011), and their misses stand in the
-   project's pending list.
-#. The top misses setup by 165.2 ps at SS and hold at every corner, down
-   to -152.5 ps at FF (run 011). Until closure, the ECO trial of the top is
-   only a test of the script.
-#. Port registers are clocked up to 228 ps (top, run 011) and 61 ps (node,
-   run 007) from their mean, against 47 ps, so the port budgets of section
-   5 are not yet met at every register.
-#. Seven clock leaf buffer inputs of the node reach 295 ps (run 007), and
-   clock pins 80.5 ps at TT. The ECO may not touch clock nets, so the
-   140 ps limit holds on them only once the base closes them.
-#. The static drop misses its share in both levels (run 007, run 011), and
-   the bump pattern is not designed. Currents and drop from real bumps are
-   not yet measured.
-#. The top's power grid has DRC markers in two rules (run 011).
-#. Flat timing across both levels misses setup and hold (run 011), and has
-   not been run with the ECO constraints.
-#. The ECO revision has no routed database yet: the trial's detailed route
-   was not completed (section 10). Its sign-off, equivalence with the RTL,
-   flat timing and hand-off views are not measured, and the top's ECO has
-   not been run.
-#. In the trial one data pin (``place5174/A``, 148 ps) stayed over 140 ps
-   after repair, and hold repair read the new nets without wires. Both are
-   to be checked on the routed revision.
-#. The top is repaired with both corners in one session, where the divided
-   clock takes the slow latency at the fast corner too. Its hold repair may
-   chase misses that sign-off, one corner at a time, does not see.
-#. The link controller's latency is not known. More than zero cycles a link
-   breaks the head's round-trip budget of 14 cycles in a chain of four
-   (section 9).
-#. The SRAMs have typical-only timing views, so every slack near an SRAM,
-   the power figures and the clock figures near the SRAMs are estimates.
+#. Neither revision is signed off. The node reads SIGNOFF OPEN with only
+   its clocks open (run 012, again in run 018), the top SIGNOFF OPEN with
+   23 groups passed (run 019) and the node's ECO revision SIGNOFF FAIL
+   (run 019). The misses of the base stand in the project's pending list.
+#. The top misses setup by 95.2 ps at SS on 112 of 19,288 endpoints, 79 of
+   them from ``sym_data`` into the symbol port slice, and node 0 into
+   node 1 reads -15.5 ps (run 019). About 290 ps of the worst path are hold
+   buffers put on the input by the repair after the tree, whose
+   constraints take every input budget from one reference register at the
+   slow arrivals, where sign-off takes each corner's mean. That cause was
+   read from the figures and has not been tested.
+#. The top misses hold in shift, by 66.3 ps at SS, 51.2 ps at TT and
+   46.5 ps at FF on 40 to 49 endpoints, at ``rst_axi_n`` into the reset
+   synchronizers and the AXI inputs into ``u_axi_regs`` (run 019). The
+   flow repairs hold in the functional mode only, where hold is met.
+#. Port registers are clocked up to 70.5 ps from their mean at SS in the
+   top, on 19 of 3,315 (run 019), and 62.3 ps in the node, on 27 of 1,753
+   (run 012), against 47 ps. The port budgets of section 5 are therefore
+   not yet met at every register. Three attempts on the node's
+   ``u_control`` clocks have not closed it (run 012).
+#. Clock pins reach 73.2 ps at TT on 8 pins of the node's ``u_control``
+   (run 012) and 72.8 ps on one pin of the top, ``u_sequencer/cmd_op[1]``
+   (run 019), against 60 ps.
+#. Five pins of the top exceed 200 ps at SS on routed parasitics, up to
+   218 ps at ``u_channel_distributor/u_node3_receiver/catch_data_q[124]``
+   (run 019).
+#. Flat timing across both levels misses setup in the functional mode by
+   106.8 ps at the slow corner (232 endpoints) and hold in shift by
+   35.2 ps slow and 25.7 ps fast (run 019). It has not been run with the
+   ECO constraints.
+#. The sign-off command cannot list node 0's scan inputs, which the top's
+   stitch drives, as inserted objects, so the top's equivalence and RTL
+   macro items stay open, and the cluster scan shift covers the stitch
+   (run 019). The top's check of the levels waits for both levels.
+#. The node keeps +4.0 ps of hold at FF, below the 6 ps that it is to keep
+   for flat timing (run 012).
+#. The node's ECO revision misses setup by 6.7 ps on 2 outputs and hold
+   by 0.19 ps at FF, and 14 pins exceed 140 ps, six of them clock pins of
+   the frozen tree (run 019). Whether the ECO's transition limit applies
+   to a frozen tree's clock pins has not been settled. The revision also
+   fails on the base's clock items and on the frozen check's fill-cell
+   exceptions (section 10).
+#. The top's ECO has not been run, so the cluster's ECO revision and its
+   flat timing do not exist yet. No run record shows the hand-off set of
+   section 2 built from the present databases.
+
+The top's power-grid DRC markers of run 011 are gone since run 017, and
+the deck passes on run 019's layout in the rules that it judges, on the
+367 of 1,833 windows that it runs. The top's drop passes since run 018,
+read from the bump pattern of section 8. Two conditions outside the runs
+also stand. The link controller's latency is not known (section 9), and
+the SRAMs have typical-only timing views, so every figure near them stays
+an estimate.
