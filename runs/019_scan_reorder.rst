@@ -177,7 +177,9 @@ Figure                      Run 018            Run 019
 ==========================  =================  =================
 Setup at SS                 -100.4 ps (100)    -95.2 ps (112)
 Hold at FF, func            -67.2 ps (48)      met
-Hold at SS, shift           -77.8 ps           -66.3 ps (40)
+Hold at SS, func            -77.8 ps           met
+Hold at FF, shift           -67.2 ps (89)      -46.5 ps (49)
+Hold at SS, shift           not recorded       -66.3 ps (40)
 Port skew at SS             59.3 ps (1)        70.5 ps (19)
 Clock pin slew at TT        63.4 ps            72.8 ps
 Pins over 0.2 ns            80                 5
