@@ -15,12 +15,13 @@ export ECO_HOLD_BUFFER    = BUFx2_ASAP7_75t_R
 
 # Routing every signal net again (below) moved the revision's own
 # extraction from +9.5 to -7.8 ps of setup and from +6.2 to -0.2 ps of
-# hold, and left 8 data pins up to 153 ps, 13 ps over the limit (run 019).
-# The repair aims past each by more than that: hold 8 ps past its margin,
-# setup 20 ps, and transition 30% under the limit (98 ps).
+# hold (run 019). The repair aims past both: hold 8 ps past its margin
+# and setup 20 ps. Transition stays aimed 15% under the limit: at 30%
+# the repair added 1,161 buffers, setup after routing fell to -61.0 ps,
+# and 9 data pins of u_lanes still routed over 140 ps (run 020).
 export ECO_ROUTE_HOLD     = 8
 export ECO_SETUP_MARGIN   = 20
-export ECO_SLEW_MARGIN    = 30
+export ECO_SLEW_MARGIN    = 15
 export ECO_BUFFER_PERCENT = 4
 export ECO_CHANGE_PERCENT = 5
 
