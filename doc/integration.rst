@@ -253,18 +253,34 @@ chains passing the scan shift            8 of 8       8 of 8
 Run 019's scan shift simulation traced the new latches. On run 018's
 tree the reorder lengthened the chains' wire from 40.7 to 50.1 mm.
 
-No record since run 011 gives the length of each chain. In run 011 the
-chains held 3,298 to 3,303 flops each, with 7,465 top scan flops and five
-lockup latches a chain, so those lengths are not the present ones. A node
-alone has chains of 591 and 592 flops (run 007, ``make node-scan-shift``).
+The chains as traced and shifted in run 020's final netlists (``make
+cluster-scan-shift``) are listed below. The latches count the node
+segments' lockup latches and the latches at a change of clock.
+
+=======  =============  ========  ======
+Chain    Length         Latches   Parity
+         (flops)
+=======  =============  ========  ======
+0        3,385          5         1
+1        3,390          5         0
+2        3,385          7         1
+3        3,390          7         0
+4        3,390          5         0
+5        3,385          5         1
+6        3,390          5         0
+7        3,390          5         0
+=======  =============  ========  ======
+
+A node alone has chains of 591 and 592 flops (run 007, ``make
+node-scan-shift``).
 
 To shift, ``scan_mode`` and ``scan_en`` are held high, ``rst_n`` and
 ``rst_axi_n`` high, and ``clk`` runs at 100 MHz. ``scan_in`` changes after
 the rising edge and ``scan_out`` is sampled before the next one. In test
 mode the divider's gate is open and the synchronized resets are replaced by
 the reset pins. A bit taken at ``scan_in[k]`` appears on ``scan_out[k]`` as
-many ``clk`` cycles later as chain k has flops, complemented where that
-count is odd.
+many ``clk`` cycles later as chain k has flops, complemented where the
+parity is 1.
 
 8. Power
 ========

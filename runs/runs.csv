@@ -55,3 +55,5 @@ cluster-cts-19,2026-12-25,prec_cluster,clock tree (repaired; chains reordered by
 cluster-grt-19,2026-12-25,prec_cluster,global route (with repair after routing),-90.7,-5994.7,14.3,0,,,4a09619,019_scan_reorder.rst
 cluster-route-19,2026-12-25,prec_cluster,final (full sign-off with --record),-95.2,-2254.0,-66.3,0,0,7495.7,4a09619,019_scan_reorder.rst
 node-eco-19,2026-12-25,prec_node,ECO revision (every signal net routed again; sign-off),-6.7,-9.9,-0.2,,0,6843.1,50c8535,019_scan_reorder.rst
+cluster-grt-20,2026-12-26,prec_cluster,global route (spare hold buffers off setup-failing paths; setup repair; shift hold mend),-31.4,-482.9,14.3,0,,,dd595fd,020_grt_hold.rst
+cluster-route-20,2026-12-26,prec_cluster,final (full sign-off with --record),-18.9,-78.8,-23.5,0,0,7533.4,dd595fd,020_grt_hold.rst

@@ -1,19 +1,19 @@
 name,figure,value
 prec_cluster,bench_iteration_cycles,32
 prec_cluster,bench_round_trip_cycles,13
-prec_cluster,cell_area_um2,7495.65
+prec_cluster,cell_area_um2,7533.38
 prec_cluster,core_area_um2,174874
 prec_cluster,die_area_um2,176762
 prec_cluster,excepted_endpoints,12
 prec_cluster,exceptions,5
-prec_cluster,hold_slack_ns,-0.066286
+prec_cluster,hold_slack_ns,-0.023458
 prec_cluster,max_delays_ns,0.943
 prec_cluster,period_ns,0.943
-prec_cluster,power_mw,221.659
-prec_cluster,setup_slack_ns,-0.095223
+prec_cluster,power_mw,221.691
+prec_cluster,setup_slack_ns,-0.018853
 prec_cluster,synth_cells,34171
 prec_cluster,timed_endpoints,40901
-prec_cluster,wire_length_um,744309
+prec_cluster,wire_length_um,744320
 prec_node,bench_iteration_cycles,32
 prec_node,bench_round_trip_cycles,13
 prec_node,cell_area_um2,6800.24
