@@ -434,8 +434,15 @@ modes. Of the 14 pins over 140 ps, eight are data pins in
 the frozen tree, up to 172.5 ps at ``clock_split_buffer_2``. The clocks
 group fails on the base's two open items, because the revision's
 configuration carries no pending rows. The frozen check fails because its
-exceptions for fill cells match no change. The top's ECO has not been
-run.
+exceptions for fill cells match no change.
+
+Run 020 made the revision again, with hold repaired 8 ps past its margin
+and setup to 20 ps. It changed 1.15% of the instances (sign-off's count)
+and its sign-off reads SIGNOFF FAIL with 26 groups passed, the frozen
+check among them. Only slack fails, on the same endpoints as in run 019
+(output setup -9.5 ps on 3 endpoints, hold -0.11 ps at FF on 1), and the
+base tree's clock items and the pins over 140 ps stand in the pending
+list. The top's ECO has not been run.
 
 11. Open Items
 ==============
@@ -444,49 +451,45 @@ The items below are open. Each names the run that showed it.
 
 #. Neither revision is signed off. The node reads SIGNOFF OPEN with only
    its clocks open (run 012, again in run 018), the top SIGNOFF OPEN with
-   23 groups passed (run 019) and the node's ECO revision SIGNOFF FAIL
-   (run 019). The misses of the base stand in the project's pending list.
-#. The top misses setup by 95.2 ps at SS on 112 of 19,288 endpoints, 79 of
-   them from ``sym_data`` into the symbol port slice, and node 0 into
-   node 1 reads -15.5 ps (run 019). About 290 ps of the worst path are hold
-   buffers put on the input by the repair after the tree, whose
-   constraints take every input budget from one reference register at the
-   slow arrivals, where sign-off takes each corner's mean. That cause was
-   read from the figures and has not been tested.
-#. The top misses hold in shift, by 66.3 ps at SS, 51.2 ps at TT and
-   46.5 ps at FF on 40 to 49 endpoints, at ``rst_axi_n`` into the reset
-   synchronizers and the AXI inputs into ``u_axi_regs`` (run 019). The
-   flow repairs hold in the functional mode only, where hold is met.
-#. Port registers are clocked up to 70.5 ps from their mean at SS in the
-   top, on 19 of 3,315 (run 019), and 62.3 ps in the node, on 27 of 1,753
+   23 groups passed (run 020) and the node's ECO revision SIGNOFF FAIL
+   with 26 groups passed (run 020). The misses of the bases stand in the
+   project's pending list.
+#. The top misses setup by 18.9 ps at SS on 10 of 19,288 endpoints (run
+   020). The worst are the half-cycle scan paths from each node's
+   falling-edge lockup latch into the next node's scan input, which the
+   functional mode times through the node's view, and ``sym_valid`` into
+   the symbol buffer (-10.6 ps).
+#. The top misses hold in shift by 23.5 ps at SS, 10.2 ps at TT and
+   8.1 ps at FF on one endpoint, ``rst_axi_n`` into
+   ``u_axi_reset_sync`` (run 020). Functional hold is met at every corner.
+#. Port registers are clocked up to 69.5 ps from their mean at SS in the
+   top, on 17 of 3,315 (run 020), and 62.3 ps in the node, on 27 of 1,753
    (run 012), against 47 ps. The port budgets of section 5 are therefore
    not yet met at every register. Three attempts on the node's
    ``u_control`` clocks have not closed it (run 012).
 #. Clock pins reach 73.2 ps at TT on 8 pins of the node's ``u_control``
-   (run 012) and 72.8 ps on one pin of the top, ``u_sequencer/cmd_op[1]``
-   (run 019), against 60 ps.
+   (run 012) and 72.4 ps on one pin of the top, ``u_sequencer/cmd_op[1]``
+   (run 020), against 60 ps.
 #. Five pins of the top exceed 200 ps at SS on routed parasitics, up to
-   218 ps at ``u_channel_distributor/u_node3_receiver/catch_data_q[124]``
-   (run 019).
+   211 ps at ``u_xout3_slice/place20301`` (run 020).
 #. Flat timing across both levels misses setup in the functional mode by
-   106.8 ps at the slow corner (232 endpoints) and hold in shift by
-   35.2 ps slow and 25.7 ps fast (run 019). It has not been run with the
-   ECO constraints.
+   79.1 ps at the slow corner on 62 endpoints, the same scan paths between
+   nodes; hold is met in both modes (run 020). It has not been run with
+   the ECO constraints.
 #. The sign-off command cannot list node 0's scan inputs, which the top's
    stitch drives, as inserted objects, so the top's equivalence and RTL
    macro items stay open, and the cluster scan shift covers the stitch
-   (run 019). The top's check of the levels waits for both levels.
+   (run 020). The top's check of the levels waits for both levels.
 #. The node keeps +4.0 ps of hold at FF, below the 6 ps that it is to keep
    for flat timing (run 012).
-#. The node's ECO revision misses setup by 6.7 ps on 2 outputs and hold
-   by 0.19 ps at FF, and 14 pins exceed 140 ps, six of them clock pins of
-   the frozen tree (run 019). Whether the ECO's transition limit applies
-   to a frozen tree's clock pins has not been settled. The revision also
-   fails on the base's clock items and on the frozen check's fill-cell
-   exceptions (section 10).
+#. The node's ECO revision misses output setup by 9.5 ps on 3 endpoints
+   (``chain_out_data[27]``) and hold by 0.11 ps at FF at an SRAM write
+   data pin (run 020), the same endpoints as in run 019. Its clock pins of
+   the frozen tree reach 172 ps at SS against 140 ps, and data pins 146 ps
+   (run 020).
 #. The top's ECO has not been run, so the cluster's ECO revision and its
-   flat timing do not exist yet. No run record shows the hand-off set of
-   section 2 built from the present databases.
+   flat timing do not exist yet. Of the hand-off sets of section 2 only
+   the node base's has been built (run 020).
 
 The top's power-grid DRC markers of run 011 are gone since run 017, and
 the deck passes on run 019's layout in the rules that it judges, on the

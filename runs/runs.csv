@@ -57,3 +57,5 @@ cluster-route-19,2026-12-25,prec_cluster,final (full sign-off with --record),-95
 node-eco-19,2026-12-25,prec_node,ECO revision (every signal net routed again; sign-off),-6.7,-9.9,-0.2,,0,6843.1,50c8535,019_scan_reorder.rst
 cluster-grt-20,2026-12-26,prec_cluster,global route (spare hold buffers off setup-failing paths; setup repair; shift hold mend),-31.4,-482.9,14.3,0,,,dd595fd,020_grt_hold.rst
 cluster-route-20,2026-12-26,prec_cluster,final (full sign-off with --record),-18.9,-78.8,-23.5,0,0,7533.4,dd595fd,020_grt_hold.rst
+node-eco-20a,2026-12-26,prec_node,ECO attempt (transition aimed 30% under the limit; own extraction after the full reroute; stopped),-61.0,-912.4,5.8,,0,,8c84901,020_grt_hold.rst
+node-eco-20,2026-12-26,prec_node,ECO revision (hold +8 ps and setup 20 ps aims; every signal net routed again; sign-off),-9.5,-10.8,-0.1,,0,6847.9,8035b6e,020_grt_hold.rst

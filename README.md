@@ -17,23 +17,22 @@ project's own Tcl hooks.
 OPEN, with only clocks open (port-register skew 62.3 ps and clock pin slew
 73.2 ps at TT, both at `u_control`), which three attempts have not closed
 (run record 012); run 018 rebuilt it from committed files with the same
-figures. The top was rebuilt from run 018's placement and routed in run
-019 (commit 4a09619): its chains are reordered by clock net with lockup
-latches where they change clock, two-pin nets are led round the macros,
-node 0's clock lands on its aim, and a hook repairs slew and hold after
-global routing. Its full sign-off run (`--record`) reads SIGNOFF OPEN with
-23 groups passed, DRC and LVS among them, every miss listed. Func hold now passes at every corner (from -67.2 ps at FF),
-5 pins are over the transition limit (from 80) and the hold buffers are
-6.55% of the top's cell area (from 10.08%). Open are setup -95.2 ps at SS
-on the symbol inputs, whose path carries about 290 ps of hold buffers,
-hold in shift (-66.3 ps at SS, the reset and AXI inputs, which the flow
-does not repair in that mode), port skew 70.5 ps at SS on 19 registers
-and one clock pin at 72.8 ps (run record 019). The node's ECO revision,
-which now routes every signal net again, reached a routed database for
-the first time; its sign-off reads SIGNOFF FAIL (output setup -6.7 ps on
-2 endpoints, hold -0.19 ps on 1, 14 pins over the ECO's 0.14 ns, six of them clock pins,
-the base's clock items; run record 019). Every miss is listed in `signoff/pending`. Closure changes to the
-RTL go in `rtl/` with their reason (doc/plan.rst, section 8).
+figures. The top was routed again in run 020 (commit dd595fd) from run
+019's tree. Its hook after global routing now takes spare hold buffers off
+paths that miss setup, repairs setup, and mends hold in scan shift. Its
+full sign-off run (`--record`) reads SIGNOFF OPEN with 23 groups passed, DRC and LVS among them. Setup at SS went from
+-95.2 to -18.9 ps (10 endpoints, the half-cycle scan paths from one
+node's lockup latch into the next node's scan input) and hold in shift
+from -66.3 to -23.5 ps (one reset synchronizer); func hold passes at every
+corner. Port skew (69.5 ps at SS on 17 registers), one clock pin at 72.4
+ps and 5 pins over the transition limit stay open (run record 020). The
+node's ECO revision was made again with larger repair aims and routed
+clean; its sign-off reads SIGNOFF FAIL with 26 groups passed, failed only
+in slack (output setup -9.5 ps on 3 endpoints, hold -0.11 ps on 1, the same
+endpoints as in run 019), with the base tree's clock items and transition
+under pending rows (run record 020). Every miss of the two bases is listed
+in `signoff/pending`; the revision's slack miss is not. Closure changes to the RTL go in `rtl/` with their
+reason (the specification, section 8).
 
 ## Targets and results
 
@@ -42,24 +41,24 @@ measured so far, with the run that made it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 943 ps | node: sign-off setup +9.4 ps at SS; top: sign-off setup -95.2 ps at SS (the symbol inputs; node 0 into node 1 -15.5 ps), listed | runs 012, 019 (4a09619) |
-| Hold at FF | met | node +4.0 ps (6 ps wanted inside the node); top func met at SS, TT and FF; shift -66.3 ps SS, -46.5 ps FF (the reset and AXI inputs, listed) | runs 012, 019 |
+| Core clock, slow corner | 943 ps | node: sign-off setup +9.4 ps at SS; top: sign-off setup -18.9 ps at SS (10 endpoints, half-cycle scan paths between nodes), listed | runs 012, 020 (dd595fd) |
+| Hold at FF | met | node +4.0 ps (6 ps wanted inside the node); top func met at SS, TT and FF; shift -23.5 ps SS, -8.1 ps FF on one reset synchronizer, listed | runs 012, 020 |
 | Throughput | 32 cycles a subcarrier-iteration | 32 | bench `workload`, sign-off bench check |
 | Round trip, head of four chips | at most 14 cycles | 13 (middle 12 and 11, tail 10, single 7) | bench `roles` runs |
 | Cells | about 124,000 | 43,121 a node and 34,171 top at synthesis (about 206,700) | runs 017 |
 | Partition utilization | 52% at start | node 52% at floorplan, 58.4% routed; the L 73.6% with macros | `make node-area`, `make cluster-area`, runs 007, 011 |
-| SLVT share | at most 25% of cells | node 1.71%, top 6.77% | `make node-area`, `make cluster-area`, runs 012, 019 |
-| Hold buffers | under 10% of cell area | node 9.95% (hold repaired with 25 ps); top 6.55% (6,738 buffers) | `make node-area`, `make cluster-area`, runs 012, 019 |
-| Spine wiring (review finding 6) | global route without overflow | no overflow; worst cut 668 nets at the notch corner | run 019 |
-| Port register skew | at most 5% of the period | node 62.3 ps on 27 of 1,753 registers against 47 ps, three attempts (listed); top 70.5 ps on 19 of 3,315 (listed) | runs 012, 019 |
-| Clock pin slew | 60 ps at TT | node 73.2 ps on 8 pins, listed; top 72.8 ps on 1 pin, listed | runs 012, 019 |
-| IR drop | node 1%, top 2% | node 0.70% VDD, 0.76% VSS; top 1.12% VDD, 0.90% VSS | runs 012, 019 |
-| DRC, LVS | clean | node clean (run 018); top LVS clean and DRC clean in the judged rules on the 367 of 1,833 windows that the deck runs (run 019; run 018's layout too, its deck run to the end this time) | runs 018, 019 |
-| Flat timing across the hierarchy | met | func slow setup -106.8 ps (232 endpoints), func hold met; shift hold -35.2 ps slow and -25.7 ps fast (2 endpoints); listed | `make flat-timing`, run 019 |
-| Scan shift, every chain | passes | node 8 chains (run 007), top 8 chains (run 019, reordered chains with their lockup latches) | `make node-scan-shift`, `make cluster-scan-shift` |
+| SLVT share | at most 25% of cells | node 1.71%, top 9.30% | `make node-area`, `make cluster-area`, runs 012, 020 |
+| Hold buffers | under 10% of cell area | node 9.95% (hold repaired with 25 ps); top 6.77% (6,992 buffers, 344 of them for shift) | `make node-area`, `make cluster-area`, runs 012, 020 |
+| Spine wiring (review finding 6) | global route without overflow | no overflow; worst cut 668 nets at the notch corner | run 020 |
+| Port register skew | at most 5% of the period | node 62.3 ps on 27 of 1,753 registers against 47 ps, three attempts (listed); top 69.5 ps on 17 of 3,315 (listed) | runs 012, 020 |
+| Clock pin slew | 60 ps at TT | node 73.2 ps on 8 pins, listed; top 72.4 ps on 1 pin, listed | runs 012, 020 |
+| IR drop | node 1%, top 2% | node 0.70% VDD, 0.76% VSS; top 1.12% VDD, 0.90% VSS | runs 012, 020 |
+| DRC, LVS | clean | node clean (run 018); top LVS clean and DRC clean in the judged rules on the 367 of 1,833 windows that the deck runs (run 020, as in runs 018 and 019) | runs 018, 020 |
+| Flat timing across the hierarchy | met | func slow setup -79.1 ps (62 endpoints, node lockup latches into the next node's first scan flop), func and shift hold met; listed | `make flat-timing`, run 020 |
+| Scan shift, every chain | passes | node 8 chains (run 007), top 8 chains of 3,385 to 3,390 flops (run 020) | `make node-scan-shift`, `make cluster-scan-shift` |
 | Coverage | 90% lines and branches | cluster 100% / 99.5%, node 100% / 99.1% (in CI) | sign-off coverage check |
 | Mutants | 26 of 30, 14 of 20 | passed at both levels; cluster 28 of 30 and 19 of 20 on the RTL of commit 53f273d | sign-off mutants check |
-| ECO revision (10 ps hold, 140 ps transition) | met | node: forecast 1 endpoint below 11 ps (run 012); the ECO stage (`make node-eco`) changed 0.92% of instances and met hold at +0.04 ps in its own extraction; its first route stopped on 688 violations, the second reached none but the stage stopped before writing its database, so the revision has no sign-off; rerun on run 017's node with the same repair, its route stopped twice on DRT-1231 at pins the change did not touch and its third attempt had not finished when the session's runs ended; in run 018 the first route reached 703 violations after two passes and stopped on DRT-1231 at the same two pins, and the second attempt was stopped at 4,533 to let the top finish; in run 019 the stage routes every signal net again, reached zero violations in seven passes and wrote its database; the revision's sign-off reads SIGNOFF FAIL: output setup -6.7 ps (2 endpoints), hold -0.19 ps at FF (1), 14 pins over 0.14 ns (six of them clock pins of the frozen tree), the base's clock items and the frozen fill names | runs 012, 015, 017, 018, 019 |
+| ECO revision (10 ps hold, 140 ps transition) | met | node: forecast 1 endpoint below 11 ps (run 012); the ECO stage (`make node-eco`) repairs on sign-off's parasitics of the base and routes every signal net again (runs 019, 020); in run 020 it changed 1.15% of instances (sign-off's count, against 5%), and the revision's sign-off reads SIGNOFF FAIL, 26 groups passed: output setup -9.5 ps (3 endpoints) and hold -0.11 ps at FF (1), the same endpoints in runs 019 and 020 under three sets of repair aims; open under pending rows are the frozen base tree's port skew, clock pin slew and clock pins over 0.14 ns (worst 0.172 ns), and data pins up to 0.146 ns; top ECO not run | runs 012, 019, 020 |
 
 ## Layout of the repository
 
