@@ -101,6 +101,18 @@ set_input_delay  {*}$outside -min 0   [get_ports {scan_in* scan_en scan_mode}]
 set_output_delay {*}$outside -max 470 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0   [get_ports scan_out*]
 
+# Scan paths into the partitions carry no functional data. A node's
+# scan_in pins feed only the SI pins of its chains' first scan flops,
+# whose SE pins its scan_en pin drives through buffers; the top's scan_en
+# port drives the nodes' scan_en pins through buffers and is held at 0
+# above, and with SE at 0 the flop loads D. The node's timing view keeps
+# its scan_in setup checks, since a Liberty check has no mode, so func
+# would time the half-cycle path from each node's falling-edge lockup
+# latch into the next node (-18.9 ps at SS on run 020). scripts/scan_proof
+# proves the structure on both final netlists (make scan-proof). Hold on
+# these paths stays timed here, as in shift.
+set_false_path -setup -through [get_pins u_node*/scan_in*]
+
 # ---------------------------------------------------------------------
 # Port budgets on clk_axi
 # ---------------------------------------------------------------------

@@ -181,6 +181,26 @@ proc func_port_needs {ports aim} {
   return $needs
 }
 
+# Pins that neither of the flow's views times for hold in shift: the AXI
+# reset synchronizer's first stage is clocked through the divider's gate,
+# which the shift view leaves untimed, and its D pin has no hold check in
+# func, where the reset pins are false for hold. Sign-off times it in
+# shift (rst_axi_n into u_axi_reset_sync/stage1_q at -23.5 ps SS and
+# -8.1 ps FF on run 020, with no buffer of the mend on it). Each entry of
+# SHIFT_HOLD_FIXED is a pin and what sign-off found it short by at slow
+# and at fast, in ps; it needs that plus the margin.
+proc fixed_needs {entries aim} {
+  set needs {}
+  foreach {name slow fast} $entries {
+    if {[get_pins -quiet $name] eq ""} {
+      utl::error FLW 899 "SHIFT_HOLD_FIXED names $name, which is not a pin of the design."
+    }
+    dict set needs $name slow [expr {$slow + $aim}]
+    dict set needs $name fast [expr {$fast + $aim}]
+  }
+  return $needs
+}
+
 proc merge_needs {first second} {
   dict for {name scenes} $second {
     dict for {scene need} $scenes {
@@ -192,12 +212,15 @@ proc merge_needs {first second} {
   return $first
 }
 
-proc mend_shift_hold {aim port_aim func_ports func_aim cell least_slow least_fast most_slow setup_margin} {
+proc mend_shift_hold {aim port_aim func_ports func_aim fixed cell least_slow least_fast most_slow setup_margin} {
   set needs [shift_hold_needs before $aim $port_aim]
   set func_needs [func_port_needs $func_ports $func_aim]
   utl::info FLW 898 "[dict size $func_needs] endpoints from [llength $func_ports] func ports\
     short of $func_aim ps of hold in func."
   set needs [merge_needs $needs $func_needs]
+  set fixed_needs [fixed_needs $fixed $port_aim]
+  utl::info FLW 900 "[dict size $fixed_needs] pins that neither view times take fixed needs."
+  set needs [merge_needs $needs $fixed_needs]
   set mended 0
   set buffers 0
   set short {}

@@ -47,5 +47,10 @@ export SHIFT_HOLD_PORT_EXTRA   = 65
 export SHIFT_FUNC_PORTS        = axi_*
 export SHIFT_FUNC_PORT_EXTRA   = 95
 
+# Pins that neither view times for hold in shift, each with what sign-off
+# found it short by at slow and at fast, in ps (run 020); they aim at the
+# reset pins' aim above (grt_hold.tcl).
+export SHIFT_HOLD_FIXED        = u_axi_reset_sync/stage1_q$$_DFF_P_/D 24 9
+
 # Port pins onto their tracks before routing
 export PRE_GLOBAL_ROUTE_TCL    = flow/scripts/pin_tracks.tcl
