@@ -286,6 +286,24 @@ pictures:
 	python3 scripts/picture/draw_layout.py build/cluster/layout.dump build/cluster/layout.png 600
 
 # ---------------------------------------------------------------------
+# Scan false-path proof
+# ---------------------------------------------------------------------
+
+# The func exception on the nodes' scan_in pins holds only for the
+# structure that this proof finds in both final netlists.
+SCAN_PROOF_NODE    ?= $(NODE_RESULTS)/6_final.v
+SCAN_PROOF_CLUSTER ?= $(CLUSTER_RESULTS)/6_final.v
+
+.PHONY: scan-proof scan-proof-test
+scan-proof:
+	FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$(PYTHON_EXE) bash scripts/scan_proof/run.sh \
+	  $(SCAN_PROOF_NODE) $(SCAN_PROOF_CLUSTER) constraints/prec_cluster_func.sdc
+
+# Crafted netlists, libraries and constraints in tests/cases
+scan-proof-test:
+	FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$(PYTHON_EXE) bash scripts/scan_proof/cases.sh
+
+# ---------------------------------------------------------------------
 # Whole project
 # ---------------------------------------------------------------------
 
@@ -305,7 +323,7 @@ model-test:
 	python3 -m pytest -q model
 
 # cluster.mk adds its own checks to CLUSTER_CI.
-ci: model-test fourstate signoff-sources node-ci $(CLUSTER_CI)
+ci: model-test fourstate scan-proof-test signoff-sources node-ci $(CLUSTER_CI)
 
 # Every level from a clean checkout to GDS, then the full sign-off run of
 # each level, recorded in runs/signoff.csv, and the project's own checks.
@@ -316,6 +334,7 @@ signoff: ci node-final cluster-final
 	for step in "signoff run signoff/prec_node.toml --record" \
 	            "signoff run signoff/prec_cluster.toml --record" \
 	            "$(MAKE) node-scan-shift" "$(MAKE) cluster-scan-shift" \
-	            "$(MAKE) node-area" "$(MAKE) cluster-area" "$(MAKE) flat-timing"; do \
+	            "$(MAKE) node-area" "$(MAKE) cluster-area" "$(MAKE) flat-timing" \
+	            "$(MAKE) scan-proof"; do \
 	  echo "== $$step"; $$step || { echo "FAILED: $$step"; status=1; }; \
 	done; exit $$status
