@@ -32,28 +32,35 @@ endef
 # Node ECO
 # ---------------------------------------------------------------------
 
-# The stage reads the routed base and sign-off's parasitics of it, and
-# writes the revision as 6_1_fill.odb of a work folder of its own. The
-# flow's final report and GDS steps then finish it like the base.
-NODE_ECO_WORK     ?= build/node_eco
-NODE_ECO_RESULTS  := $(NODE_ECO_WORK)/results/asap7/prec_node/base
-NODE_ECO_STAMPS   := $(NODE_ECO_WORK)/stamps
-NODE_ECO_BASE     ?= $(NODE_RESULTS)/6_final.odb
-NODE_ECO_SPEF     ?= build/signoff/prec_node/parasitics
-NODE_ECO_NEEDS    ?= $(NODE_FINAL)
-NODE_ECO_CONFIG   := flow/eco/prec_node.mk
-NODE_ECO_SETTINGS := NUM_CORES=$(ECO_CORES) DONT_USE_CELLS=$(DONT_USE) NODE_ECO_BASE=$(NODE_ECO_BASE)
-NODE_ECO_ORFS      = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
-                     DESIGN_CONFIG=$(NODE_ECO_CONFIG) WORK_HOME=$(NODE_ECO_WORK) \
-                     NUM_CORES=$(ECO_CORES) 'DONT_USE_CELLS=$(DONT_USE)' \
-                     'VERILOG_FILES=$(NODE_RTL)'
+# The ECO stage reads the routed base and sign-off's parasitics of it,
+# and writes its database to a folder of its own. The fix stage repairs
+# that database on its own extraction and writes the revision as
+# 6_1_fill.odb of the results, which the flow's final report and GDS steps
+# then finish like the base.
+NODE_ECO_WORK       ?= build/node_eco
+NODE_ECO_STAGE      := $(NODE_ECO_WORK)/eco
+NODE_ECO_RESULTS    := $(NODE_ECO_WORK)/results/asap7/prec_node/base
+NODE_ECO_STAMPS     := $(NODE_ECO_WORK)/stamps
+NODE_ECO_BASE       ?= $(NODE_RESULTS)/6_final.odb
+NODE_ECO_SPEF       ?= build/signoff/prec_node/parasitics
+NODE_ECO_NEEDS      ?= $(NODE_FINAL)
+NODE_ECO_CONFIG     := flow/eco/prec_node.mk
+NODE_ECO_FIX_CONFIG := flow/eco/prec_node_fix.mk
+NODE_ECO_SETTINGS   := NUM_CORES=$(ECO_CORES) DONT_USE_CELLS=$(DONT_USE) NODE_ECO_BASE=$(NODE_ECO_BASE)
+NODE_ECO_ORFS        = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+                       DESIGN_CONFIG=$(NODE_ECO_CONFIG) WORK_HOME=$(NODE_ECO_WORK) \
+                       NUM_CORES=$(ECO_CORES) 'DONT_USE_CELLS=$(DONT_USE)' \
+                       'VERILOG_FILES=$(NODE_RTL)'
+NODE_ECO_FIX_ORFS    = $(subst DESIGN_CONFIG=$(NODE_ECO_CONFIG),DESIGN_CONFIG=$(NODE_ECO_FIX_CONFIG),$(NODE_ECO_ORFS))
 
-NODE_ECO_ODB   := $(NODE_ECO_RESULTS)/6_1_fill.odb
+NODE_ECO_ODB   := $(NODE_ECO_STAGE)/6_1_fill.odb
+NODE_ECO_FIXED := $(NODE_ECO_RESULTS)/6_1_fill.odb
 NODE_ECO_FINAL := $(NODE_ECO_RESULTS)/6_final.gds
 
 .PHONY: node-eco
 node-eco: $(NODE_ECO_FINAL)
 
+# ECO stage
 $(NODE_ECO_STAMPS)/eco: $(NODE_ECO_NEEDS) FORCE
 	$(call stamp,$(NODE_ECO_BASE) $(wildcard $(NODE_ECO_SPEF)/*.spef) $(NODE_ECO_CONFIG) flow/eco/eco.tcl \
 	  constraints/prec_node_func.sdc constraints/prec_node_func_eco.sdc,$(NODE_ECO_SETTINGS))
@@ -61,9 +68,19 @@ $(NODE_ECO_STAMPS)/eco: $(NODE_ECO_NEEDS) FORCE
 $(NODE_ECO_ODB): $(NODE_ECO_STAMPS)/eco
 	$(NODE_ECO_ORFS) RUN_SCRIPT=flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_BASE_ODB=$(NODE_ECO_BASE) ECO_SPEF_DIR=$(NODE_ECO_SPEF) \
-	  ECO_RESULTS=$(NODE_ECO_RESULTS) ECO_REPORTS=$(NODE_ECO_WORK)/reports/eco run
+	  ECO_RESULTS=$(NODE_ECO_STAGE) ECO_REPORTS=$(NODE_ECO_WORK)/reports/eco run
 
-$(NODE_ECO_FINAL): $(NODE_ECO_ODB)
+# Fix stage after the route
+$(NODE_ECO_STAMPS)/fix: $(NODE_ECO_ODB) FORCE
+	$(call stamp,$(NODE_ECO_ODB) $(NODE_ECO_STAGE)/eco.spef $(NODE_ECO_CONFIG) $(NODE_ECO_FIX_CONFIG) flow/eco/eco_fix.tcl \
+	  constraints/prec_node_func.sdc constraints/prec_node_func_eco.sdc,$(NODE_ECO_SETTINGS))
+
+$(NODE_ECO_FIXED): $(NODE_ECO_STAMPS)/fix
+	$(NODE_ECO_FIX_ORFS) RUN_SCRIPT=flow/eco/eco_fix.tcl RUN_LOG_NAME_STEM=6_eco_fix \
+	  ECO_FIX_ODB=$(NODE_ECO_ODB) ECO_FIX_SPEF=$(NODE_ECO_STAGE)/eco.spef ECO_RESULTS=$(NODE_ECO_RESULTS) \
+	  ECO_REPORTS=$(NODE_ECO_WORK)/reports/eco_fix run
+
+$(NODE_ECO_FINAL): $(NODE_ECO_FIXED)
 	$(NODE_ECO_ORFS) do-6_report do-gds
 
 # Views of the revision for the cluster's ECO, one corner a session
@@ -83,26 +100,32 @@ $(NODE_ECO_VIEWS)/prec_node_slow.lib: $(NODE_ECO_STAMPS)/views
 # Cluster ECO
 # ---------------------------------------------------------------------
 
-# The top is timed by the node revision's views and takes its GDS.
-CLUSTER_ECO_WORK     ?= build/cluster_eco
-CLUSTER_ECO_RESULTS  := $(CLUSTER_ECO_WORK)/results/asap7/prec_cluster/base
-CLUSTER_ECO_STAMPS   := $(CLUSTER_ECO_WORK)/stamps
-CLUSTER_ECO_BASE     ?= $(CLUSTER_RESULTS)/6_final.odb
-CLUSTER_ECO_SPEF     ?= build/signoff/prec_cluster/parasitics
-CLUSTER_ECO_NEEDS    ?= $(CLUSTER_FINAL)
-CLUSTER_ECO_CONFIG   := flow/eco/prec_cluster.mk
-CLUSTER_ECO_SETTINGS := NUM_CORES=$(ECO_CORES) DONT_USE_CELLS=$(DONT_USE) CLUSTER_ECO_BASE=$(CLUSTER_ECO_BASE)
-CLUSTER_ECO_ORFS      = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
-                        DESIGN_CONFIG=$(CLUSTER_ECO_CONFIG) WORK_HOME=$(CLUSTER_ECO_WORK) \
-                        NUM_CORES=$(ECO_CORES) 'DONT_USE_CELLS=$(DONT_USE)' \
-                        NODE_VIEWS=$(NODE_ECO_VIEWS) NODE_GDS=$(NODE_ECO_FINAL)
+# The top is timed by the node revision's views and takes its GDS. Its
+# ECO and fix stages are split as the node's.
+CLUSTER_ECO_WORK       ?= build/cluster_eco
+CLUSTER_ECO_STAGE      := $(CLUSTER_ECO_WORK)/eco
+CLUSTER_ECO_RESULTS    := $(CLUSTER_ECO_WORK)/results/asap7/prec_cluster/base
+CLUSTER_ECO_STAMPS     := $(CLUSTER_ECO_WORK)/stamps
+CLUSTER_ECO_BASE       ?= $(CLUSTER_RESULTS)/6_final.odb
+CLUSTER_ECO_SPEF       ?= build/signoff/prec_cluster/parasitics
+CLUSTER_ECO_NEEDS      ?= $(CLUSTER_FINAL)
+CLUSTER_ECO_CONFIG     := flow/eco/prec_cluster.mk
+CLUSTER_ECO_FIX_CONFIG := flow/eco/prec_cluster_fix.mk
+CLUSTER_ECO_SETTINGS   := NUM_CORES=$(ECO_CORES) DONT_USE_CELLS=$(DONT_USE) CLUSTER_ECO_BASE=$(CLUSTER_ECO_BASE)
+CLUSTER_ECO_ORFS        = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+                          DESIGN_CONFIG=$(CLUSTER_ECO_CONFIG) WORK_HOME=$(CLUSTER_ECO_WORK) \
+                          NUM_CORES=$(ECO_CORES) 'DONT_USE_CELLS=$(DONT_USE)' \
+                          NODE_VIEWS=$(NODE_ECO_VIEWS) NODE_GDS=$(NODE_ECO_FINAL)
+CLUSTER_ECO_FIX_ORFS    = $(subst DESIGN_CONFIG=$(CLUSTER_ECO_CONFIG),DESIGN_CONFIG=$(CLUSTER_ECO_FIX_CONFIG),$(CLUSTER_ECO_ORFS))
 
-CLUSTER_ECO_ODB   := $(CLUSTER_ECO_RESULTS)/6_1_fill.odb
+CLUSTER_ECO_ODB   := $(CLUSTER_ECO_STAGE)/6_1_fill.odb
+CLUSTER_ECO_FIXED := $(CLUSTER_ECO_RESULTS)/6_1_fill.odb
 CLUSTER_ECO_FINAL := $(CLUSTER_ECO_RESULTS)/6_final.gds
 
 .PHONY: cluster-eco
 cluster-eco: $(CLUSTER_ECO_FINAL)
 
+# ECO stage
 $(CLUSTER_ECO_STAMPS)/eco: $(CLUSTER_ECO_NEEDS) $(NODE_ECO_VIEWS)/prec_node_slow.lib FORCE
 	$(call stamp,$(CLUSTER_ECO_BASE) $(wildcard $(CLUSTER_ECO_SPEF)/*.spef) $(NODE_ECO_VIEWS)/prec_node_slow.lib \
 	  $(NODE_ECO_VIEWS)/prec_node_fast.lib $(CLUSTER_ECO_CONFIG) flow/eco/eco.tcl \
@@ -111,9 +134,20 @@ $(CLUSTER_ECO_STAMPS)/eco: $(CLUSTER_ECO_NEEDS) $(NODE_ECO_VIEWS)/prec_node_slow
 $(CLUSTER_ECO_ODB): $(CLUSTER_ECO_STAMPS)/eco
 	$(CLUSTER_ECO_ORFS) RUN_SCRIPT=flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_BASE_ODB=$(CLUSTER_ECO_BASE) ECO_SPEF_DIR=$(CLUSTER_ECO_SPEF) \
-	  ECO_RESULTS=$(CLUSTER_ECO_RESULTS) ECO_REPORTS=$(CLUSTER_ECO_WORK)/reports/eco run
+	  ECO_RESULTS=$(CLUSTER_ECO_STAGE) ECO_REPORTS=$(CLUSTER_ECO_WORK)/reports/eco run
 
-$(CLUSTER_ECO_FINAL): $(CLUSTER_ECO_ODB) $(NODE_ECO_FINAL)
+# Fix stage after the route
+$(CLUSTER_ECO_STAMPS)/fix: $(CLUSTER_ECO_ODB) FORCE
+	$(call stamp,$(CLUSTER_ECO_ODB) $(CLUSTER_ECO_STAGE)/eco.spef $(NODE_ECO_VIEWS)/prec_node_slow.lib $(NODE_ECO_VIEWS)/prec_node_fast.lib \
+	  $(CLUSTER_ECO_CONFIG) $(CLUSTER_ECO_FIX_CONFIG) flow/eco/eco_fix.tcl \
+	  constraints/prec_cluster_func.sdc constraints/prec_cluster_func_eco.sdc,$(CLUSTER_ECO_SETTINGS))
+
+$(CLUSTER_ECO_FIXED): $(CLUSTER_ECO_STAMPS)/fix
+	$(CLUSTER_ECO_FIX_ORFS) RUN_SCRIPT=flow/eco/eco_fix.tcl RUN_LOG_NAME_STEM=6_eco_fix \
+	  ECO_FIX_ODB=$(CLUSTER_ECO_ODB) ECO_FIX_SPEF=$(CLUSTER_ECO_STAGE)/eco.spef ECO_RESULTS=$(CLUSTER_ECO_RESULTS) \
+	  ECO_REPORTS=$(CLUSTER_ECO_WORK)/reports/eco_fix run
+
+$(CLUSTER_ECO_FINAL): $(CLUSTER_ECO_FIXED) $(NODE_ECO_FINAL)
 	$(CLUSTER_ECO_ORFS) do-6_report do-gds
 
 # ---------------------------------------------------------------------
