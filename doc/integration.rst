@@ -282,6 +282,16 @@ the reset pins. A bit taken at ``scan_in[k]`` appears on ``scan_out[k]`` as
 many ``clk`` cycles later as chain k has flops, complemented where the
 parity is 1.
 
+In functional use the scan paths into the nodes are false for setup
+(``set_false_path -setup -through [get_pins u_node*/scan_in*]`` in the
+top's func constraints). With ``scan_en`` held at 0 every scan flop loads
+D, but the node's Liberty view keeps its ``scan_in`` setup checks, which
+would time the half cycle from the previous node's lockup latch. A chip
+timer that reads the node views needs the same exception. ``make
+scan-proof`` proves on both final netlists that each node ``scan_in`` bit
+reaches only an SI pin and that ``scan_en`` reaches every SE pin without
+inversion.
+
 8. Power
 ========
 

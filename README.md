@@ -17,22 +17,26 @@ project's own Tcl hooks.
 OPEN, with only clocks open (port-register skew 62.3 ps and clock pin slew
 73.2 ps at TT, both at `u_control`), which three attempts have not closed
 (run record 012); run 018 rebuilt it from committed files with the same
-figures. The top was routed again in run 020 (commit dd595fd) from run
-019's tree. Its hook after global routing now takes spare hold buffers off
-paths that miss setup, repairs setup, and mends hold in scan shift. Its
-full sign-off run (`--record`) reads SIGNOFF OPEN with 23 groups passed, DRC and LVS among them. Setup at SS went from
--95.2 to -18.9 ps (10 endpoints, the half-cycle scan paths from one
-node's lockup latch into the next node's scan input) and hold in shift
-from -66.3 to -23.5 ps (one reset synchronizer); func hold passes at every
-corner. Port skew (69.5 ps at SS on 17 registers), one clock pin at 72.4
-ps and 5 pins over the transition limit stay open (run record 020). The
-node's ECO revision was made again with larger repair aims and routed
-clean; its sign-off reads SIGNOFF FAIL with 26 groups passed, failed only
-in slack (output setup -9.5 ps on 3 endpoints, hold -0.11 ps on 1, the same
-endpoints as in run 019), with the base tree's clock items and transition
-under pending rows (run record 020). Every miss of the two bases is listed
-in `signoff/pending`; the revision's slack miss is not. Closure changes to the RTL go in `rtl/` with their
-reason (the specification, section 8).
+figures. The top was routed again in run 021 (commit 9644761) on the same
+tree, with the scan paths into the nodes false for setup in func (proved
+on the final netlists by `make scan-proof`) and the reset synchronizer
+that neither flow view times in the shift mend. Its full sign-off run
+(`--record`) reads SIGNOFF OPEN: setup at SS went from -18.9 to -12.7 ps
+(5 endpoints, `sym_valid` into the symbol buffer and the chain sum's
+inputs), hold in shift at SS from -23.5 ps to met, and func and shift
+hold read -8.4 ps at FF on 3 input paths whose registers sit late on
+their leaves. Port skew (69.4 ps at SS), one clock pin at 71.1 ps and one
+pin at 0.206 ns stay open (run record 021). Flat timing reads func setup
+-20.6 ps and func hold -0.9 ps at fast; its shift mode leaves 41,912
+endpoints unconstrained and is not judged. The node's ECO revision now
+has a repair after its route and reads SIGNOFF OPEN with 27 groups
+passed, slack among them (setup +10.5 ps, hold +9.7 ps with 10 ps of
+uncertainty), and only the frozen base tree's clock items and 7 pins over
+0.14 ns open; the project's frozen check fails on it, because routing
+moved clock wires (run record 021). The node views now carry the node's
+derates in their check arcs; the top has not yet been built on them.
+Every miss of the levels is listed in `signoff/pending`. Closure changes
+to the RTL go in `rtl/` with their reason (the specification, section 8).
 
 ## Targets and results
 
@@ -100,7 +104,9 @@ cluster-scan-shift`) stands in for the stitch.
     make cluster-final  # top to GDS on the node's views
     make signoff        # every level to GDS, then the full sign-off run of
                         # each level and the project's own checks; hours
-    make node-eco       # ECO revision of the routed node (build/node_eco)
+    make node-eco       # ECO revision of the routed node (build/node_eco):
+                        # the ECO stage, then a repair on the revision's own
+                        # extraction with the changed nets routed again
     make cluster-eco    # ECO revision of the routed top on the node's
                         # revised views (build/cluster_eco)
     make handoff        # GDS, netlist, LEF, Liberty, SPEF, SDC and timing
@@ -110,8 +116,11 @@ The project's own checks have targets of their own: `node-scan-shift` and
 `cluster-scan-shift` (every chain of the final netlist shifted in Icarus),
 `node-area` and `cluster-area` (utilization, SLVT share, hold-buffer area),
 `flat-timing` (both levels' final netlists and parasitics in one sta
-session a mode and corner) and `fourstate`. Each is seen to fail on a bad
-input, as its script's options show.
+session a mode and corner), `scan-proof` (the structure behind the func
+false path on the nodes' `scan_in` pins, on both final netlists) and
+`fourstate`. Each is seen to fail on a bad input, as its script's options
+show; `scan-proof-test` runs the scan proof on crafted bad netlists,
+libraries and constraints in CI.
 
 `build/` is where every result goes; it may be a link to a cache folder.
 A stage is redone when the content of its inputs changes.
