@@ -145,7 +145,9 @@ $(NODE_FINAL): $(NODE_STAMPS)/final
 # ---------------------------------------------------------------------
 
 # LEF and one Liberty view a corner, each corner in a session of its own,
-# from the routed database once it exists and from the tree before.
+# from the routed database once it exists and from the tree before. Every
+# view script writes its Liberty through the derate correction.
+VIEW_DERATE   := scripts/view_derate/derate_checks.tcl scripts/view_derate/derate_checks.py
 NODE_VIEWS    := build/node/views
 NODE_VIEWS_ODB ?= $(lastword $(wildcard $(NODE_CTS) $(NODE_RESULTS)/6_final.odb))
 NODE_VIEWS_RUN  = $(NODE_BACKEND_ORFS) CORNERS= RUN_SCRIPT=flow/scripts/write_views.tcl \
@@ -157,7 +159,7 @@ node-views: $(NODE_VIEWS)/prec_node_slow.lib
 $(NODE_STAMPS)/views: FORCE
 	@test -n "$(NODE_VIEWS_ODB)" || { echo "no node database past the clock tree"; exit 1; }
 	$(call stamp,$(NODE_VIEWS_ODB) $(wildcard $(basename $(NODE_VIEWS_ODB)).spef) \
-	  constraints/prec_node_func.sdc flow/scripts/write_views.tcl,$(NODE_VIEWS_ODB))
+	  constraints/prec_node_func.sdc flow/scripts/write_views.tcl $(VIEW_DERATE),$(NODE_VIEWS_ODB))
 
 $(NODE_VIEWS)/prec_node_slow.lib: $(NODE_STAMPS)/views
 	$(NODE_VIEWS_RUN) CORNER=WC VIEW_CORNER=slow VIEW_LEF=1 RUN_LOG_NAME_STEM=views_slow run
@@ -304,6 +306,15 @@ scan-proof-test:
 	FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$(PYTHON_EXE) bash scripts/scan_proof/cases.sh
 
 # ---------------------------------------------------------------------
+# Derate correction of the timing views
+# ---------------------------------------------------------------------
+
+# Crafted libraries and correction tables in tests/cases
+.PHONY: view-derate-test
+view-derate-test:
+	PYTHON_EXE=$(PYTHON_EXE) bash scripts/view_derate/cases.sh
+
+# ---------------------------------------------------------------------
 # Whole project
 # ---------------------------------------------------------------------
 
@@ -323,7 +334,7 @@ model-test:
 	python3 -m pytest -q model
 
 # cluster.mk adds its own checks to CLUSTER_CI.
-ci: model-test fourstate scan-proof-test signoff-sources node-ci $(CLUSTER_CI)
+ci: model-test fourstate scan-proof-test view-derate-test signoff-sources node-ci $(CLUSTER_CI)
 
 # Every level from a clean checkout to GDS, then the full sign-off run of
 # each level, recorded in runs/signoff.csv, and the project's own checks.

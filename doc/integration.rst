@@ -52,7 +52,16 @@ File                                     Contents
 
 The Liberty views are written from the project's SDC without its driving
 cells, because the timing model would otherwise count a driver into every
-arc. The ECO scripts stand in ``flow/eco/`` and are delivered with the
+arc. The timing model also sets the SDC's derates aside, so each input's
+setup and hold arcs are raised by the difference between its derated and
+its underated margin, both measured in the session that writes the view
+(``scripts/view_derate``). The cluster's reset ports are bounded by
+``set_max_delay``, and their setup arcs are left as written. Every check
+arc is a scalar taken at an ideal input edge. At SS a node input needs
+about 0.3 ps more setup time and up to 0.3 ps less hold time for each ps
+of transition at its pin, so a timer that reads the views is optimistic
+for setup and pessimistic for hold where the level above drives a slow
+edge. The ECO scripts stand in ``flow/eco/`` and are delivered with the
 revision.
 
 3. Outline and Pins

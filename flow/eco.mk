@@ -91,7 +91,7 @@ node-eco-views: $(NODE_ECO_VIEWS)/prec_node_slow.lib
 
 $(NODE_ECO_STAMPS)/views: $(NODE_ECO_FINAL) FORCE
 	$(call stamp,$(NODE_ECO_RESULTS)/6_final.odb $(NODE_ECO_RESULTS)/6_final.spef flow/eco/handoff.tcl \
-	  constraints/prec_node_func.sdc constraints/prec_node_func_eco.sdc,$(NODE_ECO_RESULTS))
+	  $(VIEW_DERATE) constraints/prec_node_func.sdc constraints/prec_node_func_eco.sdc,$(NODE_ECO_RESULTS))
 
 $(NODE_ECO_VIEWS)/prec_node_slow.lib: $(NODE_ECO_STAMPS)/views
 	$(call views,$(NODE_ECO_CONFIG),$(NODE_ECO_RESULTS),constraints/prec_node_func_eco.sdc,$(NODE_ECO_VIEWS),)
@@ -186,7 +186,7 @@ define handoff
 	  test -s $(HANDOFF_DIR)/$(1)_$(2)/$$file || { echo "$(HANDOFF_DIR)/$(1)_$(2)/$$file was not written"; exit 1; }; done
 endef
 
-HANDOFF_SOURCES := flow/eco/handoff.tcl $(wildcard constraints/*.sdc)
+HANDOFF_SOURCES := flow/eco/handoff.tcl $(VIEW_DERATE) $(wildcard constraints/*.sdc)
 
 $(HANDOFF_STAMPS)/prec_node_base: $(filter $(NODE_FINAL),$(HANDOFF_NEEDS)) FORCE
 	$(call stamp,$(HANDOFF_NODE_BASE)/6_final.odb $(HANDOFF_NODE_BASE)/6_final.gds $(HANDOFF_SOURCES),$(HANDOFF_NODE_BASE))

@@ -92,11 +92,12 @@ switch $task {
     read_sdc $constraints
     set_propagated_clock [all_clocks]
     set_clock_latency -source 0 [all_clocks]
-    write_timing_model -library_name ${level}_$corner $out/${level}_$corner.lib
     if {$::env(HANDOFF_LEF)} {
       write_abstract_lef -bloat_occupied_layers $out/$level.lef
       notch_obstructions $out/$level.lef
     }
+    source scripts/view_derate/derate_checks.tcl
+    write_derated_model ${level}_$corner $out/${level}_$corner.lib $::env(REPORTS_DIR)
   }
   timing {
     set mode $::env(HANDOFF_MODE)

@@ -58,7 +58,7 @@ NODE_VIEW_RUN     = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 
 $(CLUSTER_STAMPS)/views: FORCE
 	@test -n "$(NODE_VIEW_ODB)" || { echo "no node database to take views from"; exit 1; }
-	$(call stamp,$(NODE_VIEW_ODB) $(NODE_VIEW_SDC) flow/prec_cluster/node_views.tcl,$(NODE_VIEW_ODB))
+	$(call stamp,$(NODE_VIEW_ODB) $(NODE_VIEW_SDC) flow/prec_cluster/node_views.tcl $(VIEW_DERATE),$(NODE_VIEW_ODB))
 
 $(CLUSTER_VIEWS)/prec_node_slow.lib: $(CLUSTER_STAMPS)/views
 	$(NODE_VIEW_RUN) CORNER=WC VIEW_NAME=slow RUN_LOG_NAME_STEM=views_slow run

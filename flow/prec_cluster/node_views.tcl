@@ -44,6 +44,7 @@ if {$stage >= 4} {
 set_clock_latency -source 0 [all_clocks]
 
 # Views
-write_timing_model -library_name prec_node_$view_name \
-    [file join $view_dir prec_node_$view_name.lib]
 write_abstract_lef -bloat_occupied_layers [file join $view_dir prec_node.lef]
+source scripts/view_derate/derate_checks.tcl
+write_derated_model prec_node_$view_name [file join $view_dir prec_node_$view_name.lib] \
+    $::env(REPORTS_DIR)

@@ -54,8 +54,9 @@ set_clock_latency -source 0 [all_clocks]
 # Views
 # ---------------------------------------------------------------------
 
-write_timing_model -library_name prec_node_$corner \
-  [file join $directory prec_node_$corner.lib]
 if {$::env(VIEW_LEF)} {
   write_abstract_lef -bloat_occupied_layers [file join $directory prec_node.lef]
 }
+source scripts/view_derate/derate_checks.tcl
+write_derated_model prec_node_$corner [file join $directory prec_node_$corner.lib] \
+  $::env(REPORTS_DIR)

@@ -1,0 +1,18 @@
+library (block_slow) {
+  time_unit                      : "1ps";
+  cell ("block") {
+    pin("valid") {
+      direction : input;
+      capacitance : 1.2000;
+      timing() {
+        related_pin : "clk";
+        timing_type : setup_rising;
+        rise_constraint(template_1) {
+          index_1("10.00000,  40.00000");
+          values("150.00000,158.00000");
+        }
+      }
+    }
+  }
+
+}
