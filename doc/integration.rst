@@ -22,9 +22,10 @@ with 10 ps and 140 ps. Section 10 compares them.
 Neither revision is signed off yet. Every figure in these notes names the
 run that measured it. The node's figures come from run 012, its closure
 pass, which run 018 rebuilt from committed files with the same results.
-The top's figures come from run 019, built on that node. The node's ECO
-revision was routed and taken through sign-off for the first time in run
-019, and the top's ECO has not been run. Figures that rest on the SRAMs'
+The top's figures come from runs 019 to 021, built on that node, and
+name their run. The node's ECO revision was first taken through sign-off
+in run 019 and has had its repair after the route since run 021. The
+top's ECO has not been run to the end. Figures that rest on the SRAMs'
 typical-only timing views or on the specification's SRAM power figures
 are marked as estimates. Every open item is collected in section 11.
 
@@ -262,7 +263,7 @@ chains passing the scan shift            8 of 8       8 of 8
 Run 019's scan shift simulation traced the new latches. On run 018's
 tree the reorder lengthened the chains' wire from 40.7 to 50.1 mm.
 
-The chains as traced and shifted in run 020's final netlists (``make
+The chains as traced and shifted in run 021's final netlists (``make
 cluster-scan-shift``) are listed below. The latches count the node
 segments' lockup latches and the latches at a change of clock.
 
@@ -461,7 +462,20 @@ and its sign-off reads SIGNOFF FAIL with 26 groups passed, the frozen
 check among them. Only slack fails, on the same endpoints as in run 019
 (output setup -9.5 ps on 3 endpoints, hold -0.11 ps at FF on 1), and the
 base tree's clock items and the pins over 140 ps stand in the pending
-list. The top's ECO has not been run.
+list.
+
+Since run 021 a repair on the revision's own extraction follows the ECO
+route and routes the nets of the cells that it changes again (6 added,
+1 resized, 6 Vt-swapped, 25 nets). The revision then changes 615
+instances in all (495 added, 99 resized, 21 Vt-swapped, none moved or
+removed, no register added; sign-off's count 1.17%). Its sign-off reads
+SIGNOFF OPEN with 27 groups passed: setup +10.5 ps at SS and hold +9.7
+ps at FF with 10 ps of hold uncertainty. Open are the frozen base tree's
+port skew and clock pin slew, and 7 pins over 140 ps at SS, six of them
+clock pins of the frozen tree and one data pin at 144 ps. The project's
+frozen check finds the wires of 178 clock nets changed by the routes,
+although their cells and connections are those of the base. The top's
+ECO was tried once on run 020 and stopped in its route (run 021).
 
 11. Open Items
 ==============
@@ -470,45 +484,47 @@ The items below are open. Each names the run that showed it.
 
 #. Neither revision is signed off. The node reads SIGNOFF OPEN with only
    its clocks open (run 012, again in run 018), the top SIGNOFF OPEN with
-   23 groups passed (run 020) and the node's ECO revision SIGNOFF FAIL
-   with 26 groups passed (run 020). The misses of the bases stand in the
-   project's pending list.
-#. The top misses setup by 18.9 ps at SS on 10 of 19,288 endpoints (run
-   020). The worst are the half-cycle scan paths from each node's
-   falling-edge lockup latch into the next node's scan input, which the
-   functional mode times through the node's view, and ``sym_valid`` into
-   the symbol buffer (-10.6 ps).
-#. The top misses hold in shift by 23.5 ps at SS, 10.2 ps at TT and
-   8.1 ps at FF on one endpoint, ``rst_axi_n`` into
-   ``u_axi_reset_sync`` (run 020). Functional hold is met at every corner.
-#. Port registers are clocked up to 69.5 ps from their mean at SS in the
-   top, on 17 of 3,315 (run 020), and 62.3 ps in the node, on 27 of 1,753
+   23 groups passed (run 021) and the node's ECO revision SIGNOFF OPEN
+   with 27 groups passed (run 021). The misses stand in the project's
+   pending list.
+#. The top misses setup by 12.7 ps at SS on 5 of 19,256 endpoints, all
+   input paths: ``sym_valid`` into the symbol buffer's occupancy count and
+   ``chain_in_data`` into the chain sum (run 021).
+#. The top misses hold by 8.4 ps at FF on 3 input paths in both modes,
+   ``scan_in[3]`` into the top's first scan flop of chain 3 and
+   ``chl_valid`` into the channel slice, whose registers sit late on their
+   leaves (run 021). Hold is met at SS and TT.
+#. Port registers are clocked up to 69.4 ps from their mean at SS in the
+   top, on 14 of 3,315 (run 021), and 62.3 ps in the node, on 27 of 1,753
    (run 012), against 47 ps. The port budgets of section 5 are therefore
-   not yet met at every register. Three attempts on the node's
-   ``u_control`` clocks have not closed it (run 012).
+   not yet met at every register. Three attempts on each level's tree
+   have not closed it (runs 012, 013, 017, 018).
 #. Clock pins reach 73.2 ps at TT on 8 pins of the node's ``u_control``
-   (run 012) and 72.4 ps on one pin of the top, ``u_sequencer/cmd_op[1]``
-   (run 020), against 60 ps.
-#. Five pins of the top exceed 200 ps at SS on routed parasitics, up to
-   211 ps at ``u_xout3_slice/place20301`` (run 020).
+   (run 012) and 71.1 ps on one pin of the top, ``u_sequencer/cmd_op[1]``
+   (run 021), against 60 ps.
+#. One pin of the top exceeds 200 ps at SS on routed parasitics, 206 ps
+   at ``u_xout3_route_slice/place20469`` (run 021).
 #. Flat timing across both levels misses setup in the functional mode by
-   79.1 ps at the slow corner on 62 endpoints, the same scan paths between
-   nodes; hold is met in both modes (run 020). It has not been run with
-   the ECO constraints.
+   20.6 ps at the slow corner on 14 endpoints, the top's input paths
+   above, and hold by 0.9 ps at fast on one (run 021). Its shift mode
+   leaves the flops behind clock gates untimed, so shift is not checked
+   flat. It has not been run with the ECO constraints.
+#. The node views written before run 021 carry no derate in their setup
+   and hold arcs. Views written now do, but they are scalars at an ideal
+   input edge (section 2). The top has not been built on them.
 #. The sign-off command cannot list node 0's scan inputs, which the top's
    stitch drives, as inserted objects, so the top's equivalence and RTL
    macro items stay open, and the cluster scan shift covers the stitch
-   (run 020). The top's check of the levels waits for both levels.
+   (run 021). The top's check of the levels waits for both levels.
 #. The node keeps +4.0 ps of hold at FF, below the 6 ps that it is to keep
    for flat timing (run 012).
-#. The node's ECO revision misses output setup by 9.5 ps on 3 endpoints
-   (``chain_out_data[27]``) and hold by 0.11 ps at FF at an SRAM write
-   data pin (run 020), the same endpoints as in run 019. Its clock pins of
-   the frozen tree reach 172 ps at SS against 140 ps, and data pins 146 ps
-   (run 020).
-#. The top's ECO has not been run, so the cluster's ECO revision and its
-   flat timing do not exist yet. Of the hand-off sets of section 2 only
-   the node base's has been built (run 020).
+#. The node's ECO revision moves clock wires (the project's frozen check
+   fails), and its frozen tree's clock pins reach 172 ps at SS against
+   140 ps (run 021).
+#. The top's ECO has not been run to the end, and its hold repair needs a
+   session a corner, because a generated clock's latency mixes corners
+   in one session. Of the hand-off sets of section 2 the node's base and
+   ECO sets have been built (run 021); the top's have not.
 
 The top's power-grid DRC markers of run 011 are gone since run 017, and
 the deck passes on run 019's layout in the rules that it judges, on the

@@ -105,6 +105,100 @@ setup at -10.87 ps (RSZ-0062; RSZ-0075, no buffered net could be made on
 the routed nets of ``u_error_unit/u_sum`` and ``u_symbol_buffer``). It
 was stopped before its route and not taken into the flow.
 
+Sign-off
+========
+
+A split run (``--only`` on the timing, clocks, electrical, constraint
+and logic groups, 12 min) read the figures, the pending rows were set to
+them, and the full run (``signoff run signoff/prec_cluster.toml --record
+-j 8``, 46 min) reads SIGNOFF OPEN with 23 groups passed, every miss
+under a row of ``signoff/pending``:
+
+================  ========================================================
+Group             Result
+================  ========================================================
+slack             setup -12.7 ps at SS, ``sym_valid`` into
+                  ``u_symbol_buffer/occupancy_q[3]``, then
+                  ``chain_in_data[148]`` into ``u_error_unit/sum_q[174]``
+                  (-9.9 ps), 5 of 19,256 endpoints; hold met at SS and TT,
+                  -8.4 ps at FF in func and shift on 3 endpoints
+                  (``scan_in[3]`` into ``u_sequencer/done_count[4]`` SI,
+                  ``chl_valid`` into the channel slice at -3.7 ps)
+clocks            port skew 69.4 ps at SS (14 of 3,315,
+                  ``u_channel_distributor/u_port_slice/out_valid``), 57.7
+                  ps at TT (7), 50.1 ps at FF (6); clock pin slew 71.1 ps
+                  at TT on ``u_sequencer/cmd_op[1]``
+electrical        1 pin over 0.2 ns at SS,
+                  ``u_xout3_route_slice/place20469`` A at 0.206 ns
+exceptions        pass, the new false path among them (6 exceptions, 44
+                  endpoints excepted)
+equiv, rtl        node 0's scan inputs (the ``tool:`` rows)
+levels            the node reads SIGNOFF OPEN
+others            pass, among them lvs, drc (3 of 3; 189,652 markers in
+                  18 rules that stock blocks break too, not judged, on 367
+                  of 1,833 windows), routing, power (221.69 mW), ir (1.12%
+                  VDD, 0.90% VSS at ``u_node0``'s pins) and the goals
+================  ========================================================
+
+The hold misses at FF are input paths on the port budgets, whose
+registers the tree puts up to 69 ps after the clock mean. The repair at
+global route left them above its 15 ps margin on estimated wires.
+
+Against run 020:
+
+==========================  =================  =================
+Figure                      Run 020            Run 021
+==========================  =================  =================
+Setup at SS                 -18.9 ps (10)      -12.7 ps (5)
+Hold, func at FF            met                -8.4 ps (3)
+Hold, shift at SS           -23.5 ps (1)       met
+Hold, shift at FF           -8.1 ps (1)        -8.3 ps (3)
+Port skew at SS             69.5 ps (17)       69.4 ps (14)
+Clock pin slew at TT        72.4 ps            71.1 ps
+Pins over 0.2 ns            5                  1
+Static drop, VDD and VSS    1.12%, 0.90%       1.12%, 0.90%
+SLVT share (own check)      9.30%              9.35%
+Hold buffers (own check)    6.77%              6.79%
+==========================  =================  =================
+
+The project's own checks on run 021's layout:
+
+============================  ==========================================
+Check                         Result
+============================  ==========================================
+``make cluster-area``         SLVT 9.35% (4,952 of 52,988 cells); hold
+                              buffers 6.79% of cell area (7,015 buffers,
+                              511.5 of 7,528.1 um2): pass
+``make cluster-scan-shift``   8 of 8 chains pass, 3,385 to 3,390 flops
+                              and 5 to 7 latches each, as in run 020
+``make scan-proof``           pass on node run 018's and top run 021's
+                              netlists
+``make flat-timing``          FAIL: func slow setup -20.6 ps (14
+                              endpoints, the top's input paths that
+                              sign-off reads at -12.7 ps); func fast hold
+                              -0.9 ps (``scan_in[3]``); shift reads met
+                              but leaves 41,912 endpoints unconstrained
+``make cluster-spine-cuts``   worst cut 667 nets at the notch corner, no
+                              overflow
+ECO forecast                  5 endpoints under 5 ps of hold slack in
+                              sign-off (0.01% of 52,988), 3 in flat
+                              timing: pass
+============================  ==========================================
+
+Flat timing now reads node 3's part at +2.3 ps of setup (-26.0 ps on
+run 020's netlists with the exception), so the chain hop closed at the
+top's repair once the scan paths no longer took it. In shift, 26,002 of
+the unconstrained endpoints are SI pins, 4,588 in each node copy and most
+of the top's, nearly all behind clock gates: the flat session propagates
+no clock through a clock gate whose test enable is held at 1, where
+sign-off's shift timing does (its shift paths run through
+``clock_gate_copy_46``). The flat shift figures of earlier runs came from
+the same script, whose unconstrained endpoints were not read then, so
+they are no check of shift hold either. The hand-off's shift
+reports of the node read hold at FF 16.5 ps, where sign-off reads 9.7 ps,
+which points at the same cause there. Why the gate stops the clock in
+these sessions was not found.
+
 Node ECO revision: repair after the route
 =========================================
 
@@ -192,7 +286,7 @@ worse than the top's own timing (cause 3 above). OpenSTA's
 ``write_timing_model`` sets ``set_timing_derate`` aside, so the node
 view's setup and hold arcs hide an underated internal path, while the
 top derates only the view's delay arcs. The views are now written
-through a correction (``scripts/view_derate``, commit 917f4fb): in the
+through a correction (``scripts/view_derate``, commit 6aa7112): in the
 view session a virtual clock drives every data input at 0, the slack at
 each input is read with the node's derates and without them, and the
 difference, per pin, check and edge, is added to that pin's setup and
@@ -226,3 +320,24 @@ are scalars taken at an ideal input edge: at SS a node input needs about
 at ``u_node3/chain_in_data[41]``. Check tables indexed by the pin's
 transition would close that gap. With the correction, the top's next
 build starts again from synthesis, because its stamp hashes the views.
+
+Open, and not done
+==================
+
+* Top setup -12.7 ps and hold -8.4 ps at FF, all on input paths: the
+  symbol port's ``sym_valid`` into the occupancy count and the chain
+  sum's inputs for setup, and input registers late on their leaves for
+  hold. Neither a repair on the routed parasitics (above) nor the repair
+  at global route closed them.
+* Port skew and clock pin slew of the top, with the tree unchanged since
+  run 019 (three tree changes listed in ``signoff/pending``).
+* Flat timing: func setup -20.6 ps, func hold -0.9 ps at fast, and its
+  shift mode unjudged until the flat session times through clock gates.
+* The next top build must start from synthesis on the corrected views
+  (about three hours and a sign-off); it was not started in this run.
+* Node ECO: the frozen check fails on moved clock wires. Top ECO: its
+  hold repair needs a session a corner; not run for the record.
+* Hand-off: the node's base and ECO sets were built again with the
+  corrected views (``make handoff-node``, 10.4 min; the revision's func
+  setup report reads ``worst slack max 10.5``, as sign-off does). The
+  top's sets were not built.

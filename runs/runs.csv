@@ -59,3 +59,7 @@ cluster-grt-20,2026-12-26,prec_cluster,global route (spare hold buffers off setu
 cluster-route-20,2026-12-26,prec_cluster,final (full sign-off with --record),-18.9,-78.8,-23.5,0,0,7533.4,dd595fd,020_grt_hold.rst
 node-eco-20a,2026-12-26,prec_node,ECO attempt (transition aimed 30% under the limit; own extraction after the full reroute; stopped),-61.0,-912.4,5.8,,0,,8c84901,020_grt_hold.rst
 node-eco-20,2026-12-26,prec_node,ECO revision (hold +8 ps and setup 20 ps aims; every signal net routed again; sign-off),-9.5,-10.8,-0.1,,0,6847.9,8035b6e,020_grt_hold.rst
+cluster-grt-21,2026-12-26,prec_cluster,global route (scan paths into the nodes false for setup in func; fixed shift need at u_axi_reset_sync),-32.7,-423.2,14.6,0,,,9644761,021_scan_false_path.rst
+cluster-route-21,2026-12-26,prec_cluster,final (full sign-off with --record),-12.7,-32.5,-8.4,0,0,7528.1,9644761,021_scan_false_path.rst
+node-eco-21,2026-12-26,prec_node,ECO revision (fix stage after the ECO route on its own extraction; sign-off),10.5,0.0,9.7,,0,6848.4,d3fe924,021_scan_false_path.rst
+cluster-eco-21a,2026-12-26,prec_cluster,ECO try on run 020 (repair before routing; stopped in its route),-24.1,,,,,,dd595fd,021_scan_false_path.rst

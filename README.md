@@ -45,24 +45,24 @@ measured so far, with the run that made it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 943 ps | node: sign-off setup +9.4 ps at SS; top: sign-off setup -18.9 ps at SS (10 endpoints, half-cycle scan paths between nodes), listed | runs 012, 020 (dd595fd) |
-| Hold at FF | met | node +4.0 ps (6 ps wanted inside the node); top func met at SS, TT and FF; shift -23.5 ps SS, -8.1 ps FF on one reset synchronizer, listed | runs 012, 020 |
+| Core clock, slow corner | 943 ps | node: sign-off setup +9.4 ps at SS; top: sign-off setup -12.7 ps at SS (5 endpoints, `sym_valid` into the symbol buffer and the chain sum's inputs), listed | runs 012, 021 (9644761) |
+| Hold at FF | met | node +4.0 ps (6 ps wanted inside the node); top func and shift -8.4 ps at FF on 3 input paths whose registers sit late, met at SS and TT, listed | runs 012, 021 |
 | Throughput | 32 cycles a subcarrier-iteration | 32 | bench `workload`, sign-off bench check |
 | Round trip, head of four chips | at most 14 cycles | 13 (middle 12 and 11, tail 10, single 7) | bench `roles` runs |
 | Cells | about 124,000 | 43,121 a node and 34,171 top at synthesis (about 206,700) | runs 017 |
 | Partition utilization | 52% at start | node 52% at floorplan, 58.4% routed; the L 73.6% with macros | `make node-area`, `make cluster-area`, runs 007, 011 |
-| SLVT share | at most 25% of cells | node 1.71%, top 9.30% | `make node-area`, `make cluster-area`, runs 012, 020 |
-| Hold buffers | under 10% of cell area | node 9.95% (hold repaired with 25 ps); top 6.77% (6,992 buffers, 344 of them for shift) | `make node-area`, `make cluster-area`, runs 012, 020 |
-| Spine wiring (review finding 6) | global route without overflow | no overflow; worst cut 668 nets at the notch corner | run 020 |
-| Port register skew | at most 5% of the period | node 62.3 ps on 27 of 1,753 registers against 47 ps, three attempts (listed); top 69.5 ps on 17 of 3,315 (listed) | runs 012, 020 |
-| Clock pin slew | 60 ps at TT | node 73.2 ps on 8 pins, listed; top 72.4 ps on 1 pin, listed | runs 012, 020 |
+| SLVT share | at most 25% of cells | node 1.71%, top 9.35% | `make node-area`, `make cluster-area`, runs 012, 021 |
+| Hold buffers | under 10% of cell area | node 9.95% (hold repaired with 25 ps); top 6.79% (7,015 buffers, shift hold buffers among them) | `make node-area`, `make cluster-area`, runs 012, 021 |
+| Spine wiring (review finding 6) | global route without overflow | no overflow; worst cut 667 nets at the notch corner | run 021 |
+| Port register skew | at most 5% of the period | node 62.3 ps on 27 of 1,753 registers against 47 ps, three attempts (listed); top 69.4 ps on 14 of 3,315, three attempts (listed) | runs 012, 021 |
+| Clock pin slew | 60 ps at TT | node 73.2 ps on 8 pins, listed; top 71.1 ps on 1 pin, listed | runs 012, 021 |
 | IR drop | node 1%, top 2% | node 0.70% VDD, 0.76% VSS; top 1.12% VDD, 0.90% VSS | runs 012, 020 |
 | DRC, LVS | clean | node clean (run 018); top LVS clean and DRC clean in the judged rules on the 367 of 1,833 windows that the deck runs (run 020, as in runs 018 and 019) | runs 018, 020 |
-| Flat timing across the hierarchy | met | func slow setup -79.1 ps (62 endpoints, node lockup latches into the next node's first scan flop), func and shift hold met; listed | `make flat-timing`, run 020 |
-| Scan shift, every chain | passes | node 8 chains (run 007), top 8 chains of 3,385 to 3,390 flops (run 020) | `make node-scan-shift`, `make cluster-scan-shift` |
+| Flat timing across the hierarchy | met | func slow setup -20.6 ps (14 endpoints, the top's input paths that sign-off reads at -12.7 ps), func fast hold -0.9 ps (1); shift not judged, because 41,912 endpoints are unconstrained there (26,002 SI pins behind clock gates); listed | `make flat-timing`, run 021 |
+| Scan shift, every chain | passes | node 8 chains (run 007), top 8 chains of 3,385 to 3,390 flops (run 021) | `make node-scan-shift`, `make cluster-scan-shift` |
 | Coverage | 90% lines and branches | cluster 100% / 99.5%, node 100% / 99.1% (in CI) | sign-off coverage check |
 | Mutants | 26 of 30, 14 of 20 | passed at both levels; cluster 28 of 30 and 19 of 20 on the RTL of commit 53f273d | sign-off mutants check |
-| ECO revision (10 ps hold, 140 ps transition) | met | node: forecast 1 endpoint below 11 ps (run 012); the ECO stage (`make node-eco`) repairs on sign-off's parasitics of the base and routes every signal net again (runs 019, 020); in run 020 it changed 1.15% of instances (sign-off's count, against 5%), and the revision's sign-off reads SIGNOFF FAIL, 26 groups passed: output setup -9.5 ps (3 endpoints) and hold -0.11 ps at FF (1), the same endpoints in runs 019 and 020 under three sets of repair aims; open under pending rows are the frozen base tree's port skew, clock pin slew and clock pins over 0.14 ns (worst 0.172 ns), and data pins up to 0.146 ns; top ECO not run | runs 012, 019, 020 |
+| ECO revision (10 ps hold, 140 ps transition) | met | node: the ECO stage and a repair after its route (`make node-eco`) changed 615 instances (495 added, 99 resized, 21 Vt-swapped; sign-off's count 1.17% against 5%); sign-off reads SIGNOFF OPEN, 27 groups passed, setup +10.5 ps at SS and hold +9.7 ps at FF; open under pending rows are the frozen base tree's port skew, clock pin slew and 7 pins over 0.14 ns (six of them clock pins); the project's frozen check fails (routing moved the wires of 178 clock nets); ECO forecast 1 endpoint (node) and 4 (top) below the need; top ECO tried on run 020 and stopped in its route | runs 012, 020, 021 |
 
 ## Layout of the repository
 
