@@ -197,7 +197,10 @@ the same script, whose unconstrained endpoints were not read then, so
 they are no check of shift hold either. The hand-off's shift
 reports of the node read hold at FF 16.5 ps, where sign-off reads 9.7 ps,
 which points at the same cause there. Why the gate stops the clock in
-these sessions was not found.
+these sessions was not found. ``scripts/flat_timing`` now fails on
+unconstrained endpoints outside an allowance (the reset synchronizers'
+first stages): on run 021's netlists func slow keeps its 3 allowed ones,
+and shift slow fails on all 41,912.
 
 Node ECO revision: repair after the route
 =========================================

@@ -24,7 +24,7 @@ proc captured {command} {
 
 foreach name {FLAT_MODE FLAT_CORNER FLAT_LIBERTY FLAT_TOP FLAT_TOP_NETLIST FLAT_BLOCK \
               FLAT_BLOCK_NETLIST FLAT_INSTANCES FLAT_TOP_SPEF FLAT_BLOCK_SPEF FLAT_SDC \
-              FLAT_OUT FLAT_PATHS FLAT_MAX_UNANNOTATED FLAT_HOLD_NEED} {
+              FLAT_OUT FLAT_PATHS FLAT_MAX_UNANNOTATED FLAT_HOLD_NEED FLAT_UNCONSTRAINED_ALLOWED} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "flat: FAIL  $name is not set"
         puts "FLAT TIMING - - FAIL"
@@ -239,6 +239,28 @@ foreach {-> count} [regexp -all -inline {There (?:is|are) (\d+) (?:input|output)
 }
 puts "flat: $unconstrained unconstrained endpoints, $undelayed ports without delay, listed in check_setup.txt"
 
+# Only the reset synchronizers' first stages may go unconstrained. In
+# shift the session times no clock through a clock gate whose test enable
+# is held at 1, and every flop behind one would pass unseen.
+set section ""
+set unexpected {}
+foreach line [split $text \n] {
+    if {[string match Warning* $line]} {
+        set section [expr {[string match "*unconstrained endpoint*" $line] ? "endpoints" : ""}]
+        continue
+    }
+    set name [string trim $line]
+    if {$section ne "endpoints" || $name eq ""} continue
+    set allowed 0
+    foreach pattern $::env(FLAT_UNCONSTRAINED_ALLOWED) {
+        if {[string match $pattern $name]} { set allowed 1 }
+    }
+    if {!$allowed} { lappend unexpected $name }
+}
+if {[llength $unexpected]} {
+    puts "flat: [llength $unexpected] unconstrained endpoints outside the allowance, first [lrange $unexpected 0 4]"
+}
+
 # ---------------------------------------------------------------------
 # Timing
 # ---------------------------------------------------------------------
@@ -318,7 +340,7 @@ report_checks -path_delay min -group_path_count $::env(FLAT_PATHS) -sort_by_slac
 
 # Setup and hold are both judged at every corner.
 set verdict PASS
-if {$setup_slack < 0 || $hold_slack < 0} {
+if {$setup_slack < 0 || $hold_slack < 0 || [llength $unexpected]} {
     set verdict FAIL
 }
 set file [open [file join $out summary.tsv] w]

@@ -31,6 +31,8 @@ usage: run.sh --out DIR [options]
   --instances LIST        the block's copies, default u_node0 to u_node3
   --liberty-CORNER LIST   Liberty files in place of the flow's lists
   --max-unannotated N     loaded drivers allowed without parasitics, default 0
+  --unconstrained LIST    endpoint patterns allowed to go unconstrained,
+                          default the reset synchronizers' first stages
   --paths N               worst paths reported for each check, default 10
   --hold-need PS          hold slack that the ECO revision needs, default 5
 EOF
@@ -48,6 +50,7 @@ modes="func shift"
 corners="slow fast"
 sdc_pattern=constraints/prec_cluster_MODE.sdc
 max_unannotated=0
+unconstrained='*reset*sync/stage1_q*/D'
 paths=10
 hold_need=5
 declare -A top_spef node_spef liberty
@@ -70,6 +73,7 @@ while [ $# -gt 0 ]; do
     --corners)         corners=$2 ;;
     --sdc-pattern)     sdc_pattern=$2 ;;
     --max-unannotated) max_unannotated=$2 ;;
+    --unconstrained)   unconstrained=$2 ;;
     --paths)           paths=$2 ;;
     --hold-need)       hold_need=$2 ;;
     *) usage "unknown option $1" ;;
@@ -165,6 +169,7 @@ for mode in $modes; do
       FLAT_INSTANCES="$instances" FLAT_TOP_SPEF="$(spef_of top_spef "$corner")" \
       FLAT_BLOCK_SPEF="$(spef_of node_spef "$corner")" FLAT_SDC="${sdc_pattern//MODE/$mode}" \
       FLAT_OUT=$run FLAT_PATHS=$paths FLAT_MAX_UNANNOTATED=$max_unannotated FLAT_HOLD_NEED=$hold_need \
+      FLAT_UNCONSTRAINED_ALLOWED="$unconstrained" \
       timeout 3600 sta -no_init -no_splash -threads 2 -exit scripts/flat_timing/flat_timing.tcl \
       > "$run/sta.log" 2>&1
     status=$?

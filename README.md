@@ -27,8 +27,8 @@ inputs), hold in shift at SS from -23.5 ps to met, and func and shift
 hold read -8.4 ps at FF on 3 input paths whose registers sit late on
 their leaves. Port skew (69.4 ps at SS), one clock pin at 71.1 ps and one
 pin at 0.206 ns stay open (run record 021). Flat timing reads func setup
--20.6 ps and func hold -0.9 ps at fast; its shift mode leaves 41,912
-endpoints unconstrained and is not judged. The node's ECO revision now
+-20.6 ps and func hold -0.9 ps at fast, and fails in shift, where 41,912
+endpoints are left unconstrained. The node's ECO revision now
 has a repair after its route and reads SIGNOFF OPEN with 27 groups
 passed, slack among them (setup +10.5 ps, hold +9.7 ps with 10 ps of
 uncertainty), and only the frozen base tree's clock items and 7 pins over
@@ -58,11 +58,11 @@ measured so far, with the run that made it.
 | Clock pin slew | 60 ps at TT | node 73.2 ps on 8 pins, listed; top 71.1 ps on 1 pin, listed | runs 012, 021 |
 | IR drop | node 1%, top 2% | node 0.70% VDD, 0.76% VSS; top 1.12% VDD, 0.90% VSS | runs 012, 020 |
 | DRC, LVS | clean | node clean (run 018); top LVS clean and DRC clean in the judged rules on the 367 of 1,833 windows that the deck runs (run 020, as in runs 018 and 019) | runs 018, 020 |
-| Flat timing across the hierarchy | met | func slow setup -20.6 ps (14 endpoints, the top's input paths that sign-off reads at -12.7 ps), func fast hold -0.9 ps (1); shift not judged, because 41,912 endpoints are unconstrained there (26,002 SI pins behind clock gates); listed | `make flat-timing`, run 021 |
+| Flat timing across the hierarchy | met | func slow setup -20.6 ps (14 endpoints, the top's input paths that sign-off reads at -12.7 ps), func fast hold -0.9 ps (1); shift fails on 41,912 unconstrained endpoints (26,002 SI pins behind clock gates that the flat session times no clock through); listed | `make flat-timing`, run 021 |
 | Scan shift, every chain | passes | node 8 chains (run 007), top 8 chains of 3,385 to 3,390 flops (run 021) | `make node-scan-shift`, `make cluster-scan-shift` |
 | Coverage | 90% lines and branches | cluster 100% / 99.5%, node 100% / 99.1% (in CI) | sign-off coverage check |
 | Mutants | 26 of 30, 14 of 20 | passed at both levels; cluster 28 of 30 and 19 of 20 on the RTL of commit 53f273d | sign-off mutants check |
-| ECO revision (10 ps hold, 140 ps transition) | met | node: the ECO stage and a repair after its route (`make node-eco`) changed 615 instances (495 added, 99 resized, 21 Vt-swapped; sign-off's count 1.17% against 5%); sign-off reads SIGNOFF OPEN, 27 groups passed, setup +10.5 ps at SS and hold +9.7 ps at FF; open under pending rows are the frozen base tree's port skew, clock pin slew and 7 pins over 0.14 ns (six of them clock pins); the project's frozen check fails (routing moved the wires of 178 clock nets); ECO forecast 1 endpoint (node) and 4 (top) below the need; top ECO tried on run 020 and stopped in its route | runs 012, 020, 021 |
+| ECO revision (10 ps hold, 140 ps transition) | met | node: the ECO stage and a repair after its route (`make node-eco`) changed 615 instances (495 added, 99 resized, 21 Vt-swapped; sign-off's count 1.17% against 5%); sign-off reads SIGNOFF OPEN, 27 groups passed, setup +10.5 ps at SS and hold +9.7 ps at FF; open under pending rows are the frozen base tree's port skew, clock pin slew and 7 pins over 0.14 ns (six of them clock pins); the project's frozen check fails (routing moved the wires of 178 clock nets); ECO forecast 1 endpoint (node, run 012) and 5 (top, run 021) below the need, 0.01% of instances; top ECO tried on run 020 and stopped in its route | runs 012, 020, 021 |
 
 ## Layout of the repository
 
