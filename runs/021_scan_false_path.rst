@@ -343,4 +343,8 @@ Open, and not done
 * Hand-off: the node's base and ECO sets were built again with the
   corrected views (``make handoff-node``, 10.4 min; the revision's func
   setup report reads ``worst slack max 10.5``, as sign-off does). The
-  top's sets were not built.
+  top's base set was built from a copy of run 021's results
+  (``build/cluster_021``, 8.6 min): its func reports read setup -12.7 ps
+  at slow and hold -8.4 ps at fast, as sign-off does, while its shift
+  hold at fast reads +12.2 ps against sign-off's -8.3 ps, the clock-gate
+  behaviour above. The top's ECO set does not exist.
