@@ -524,7 +524,10 @@ The items below are open. Each names the run that showed it.
 #. The top's ECO has not been run to the end, and its hold repair needs a
    session a corner, because a generated clock's latency mixes corners
    in one session. Of the hand-off sets of section 2 the node's base and
-   ECO sets have been built (run 021); the top's have not.
+   ECO sets and the top's base set have been built (run 021). The
+   shift timing reports of the sets, like flat timing, time no clock
+   through a clock gate whose test enable is held at 1, so they read
+   shift hold better than sign-off does.
 
 The top's power-grid DRC markers of run 011 are gone since run 017, and
 the deck passes on run 019's layout in the rules that it judges, on the
