@@ -8,6 +8,7 @@ CLUSTER_RESULTS := $(CLUSTER_WORK)/results/asap7/prec_cluster/base
 CLUSTER_LOGS    := $(CLUSTER_WORK)/logs/asap7/prec_cluster/base
 CLUSTER_STAMPS  := $(CLUSTER_WORK)/stamps
 CLUSTER_VIEWS   := $(CLUSTER_WORK)/views
+CLUSTER_VIEW_LIBS := $(addprefix $(CLUSTER_VIEWS)/prec_node_,slow.lib typical.lib fast.lib)
 CLUSTER_RTL      = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("designs/prec_cluster.json"))["files"]))')
 
 # The top runs on eight threads beside the node's six.
@@ -98,16 +99,20 @@ $(CLUSTER_FLOORPLAN): $(CLUSTER_STAMPS)/floorplan
 # Placement
 # ---------------------------------------------------------------------
 
+# The node views time placement, the tree's taps and every repair, and
+# synthesis can write the same database from new views, so the stamps
+# from here on hash the views as well.
+
 # Global placement and the scan stitch
 $(CLUSTER_STAMPS)/gp: $(CLUSTER_FLOORPLAN) FORCE
-	$(call stamp,$^ $(CLUSTER_CONFIG) flow/prec_cluster/reset_place.tcl flow/prec_cluster/place_post.tcl flow/scripts/scan_stitch.tcl,$(CLUSTER_SETTINGS))
+	$(call stamp,$^ $(CLUSTER_VIEW_LIBS) $(CLUSTER_CONFIG) flow/prec_cluster/reset_place.tcl flow/prec_cluster/place_post.tcl flow/scripts/scan_stitch.tcl,$(CLUSTER_SETTINGS))
 
 $(CLUSTER_GP): $(CLUSTER_STAMPS)/gp
 	$(CLUSTER_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # Repair and detailed placement
 $(CLUSTER_STAMPS)/place: $(CLUSTER_GP) FORCE
-	$(call stamp,$^ $(CLUSTER_CONFIG) flow/prec_cluster/place_repair.tcl,$(CLUSTER_SETTINGS))
+	$(call stamp,$^ $(CLUSTER_VIEW_LIBS) $(CLUSTER_CONFIG) flow/prec_cluster/place_repair.tcl,$(CLUSTER_SETTINGS))
 
 $(CLUSTER_PLACED): $(CLUSTER_STAMPS)/place
 	$(CLUSTER_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
@@ -127,7 +132,7 @@ CLUSTER_ROUTE_ORFS    = $(subst DESIGN_CONFIG=$(CLUSTER_BACKEND),DESIGN_CONFIG=$
 # Clock tree, SRAM clock branches and repair with port budgets from the
 # built tree
 $(CLUSTER_STAMPS)/cts: $(CLUSTER_PLACED) FORCE
-	$(call stamp,$^ $(CLUSTER_CONFIG) $(CLUSTER_BACKEND) flow/scripts/clock_prepare.tcl flow/scripts/clock_taps.tcl \
+	$(call stamp,$^ $(CLUSTER_VIEW_LIBS) $(CLUSTER_CONFIG) $(CLUSTER_BACKEND) flow/scripts/clock_prepare.tcl flow/scripts/clock_taps.tcl \
 	  flow/scripts/scan_reorder.tcl flow/scripts/macro_detours.tcl \
 	  flow/scripts/clock_repair.tcl constraints/prec_cluster_func.sdc flow/prec_cluster/flow_func.sdc,$(CLUSTER_SETTINGS))
 
@@ -136,7 +141,7 @@ $(CLUSTER_CTS): $(CLUSTER_STAMPS)/cts
 
 # Global route and its repair
 $(CLUSTER_STAMPS)/grt: $(CLUSTER_CTS) FORCE
-	$(call stamp,$^ $(CLUSTER_CONFIG) $(CLUSTER_BACKEND) $(CLUSTER_ROUTE) flow/scripts/pin_tracks.tcl \
+	$(call stamp,$^ $(CLUSTER_VIEW_LIBS) $(CLUSTER_CONFIG) $(CLUSTER_BACKEND) $(CLUSTER_ROUTE) flow/scripts/pin_tracks.tcl \
 	  flow/prec_cluster/grt_repair.tcl flow/prec_cluster/grt_hold.tcl flow/prec_cluster/shift_hold.tcl \
 	  constraints/prec_cluster_shift.sdc,$(CLUSTER_SETTINGS))
 
@@ -156,7 +161,7 @@ $(CLUSTER_ROUTED): $(CLUSTER_STAMPS)/route
 CLUSTER_FINAL_HOOK := flow/scripts/final_prepare.tcl
 
 $(CLUSTER_STAMPS)/final: $(CLUSTER_ROUTED) $(NODE_FINAL) FORCE
-	$(call stamp,$^ $(CLUSTER_CONFIG) $(CLUSTER_BACKEND) $(CLUSTER_ROUTE) flow/prec_cluster/layer_rc.tcl \
+	$(call stamp,$^ $(CLUSTER_VIEW_LIBS) $(CLUSTER_CONFIG) $(CLUSTER_BACKEND) $(CLUSTER_ROUTE) flow/prec_cluster/layer_rc.tcl \
 	  $(CLUSTER_FINAL_HOOK),$(CLUSTER_SETTINGS))
 
 $(CLUSTER_FINAL): $(CLUSTER_STAMPS)/final
