@@ -62,7 +62,7 @@ node-eco: $(NODE_ECO_FINAL)
 
 # ECO stage
 $(NODE_ECO_STAMPS)/eco: $(NODE_ECO_NEEDS) FORCE
-	$(call stamp,$(NODE_ECO_BASE) $(wildcard $(NODE_ECO_SPEF)/*.spef) $(NODE_ECO_CONFIG) flow/eco/eco.tcl \
+	$(call stamp,$(NODE_ECO_BASE) $(wildcard $(NODE_ECO_SPEF)/*.spef) $(NODE_ECO_CONFIG) flow/eco/eco.tcl flow/eco/wire_type.tcl \
 	  constraints/prec_node_func.sdc constraints/prec_node_func_eco.sdc,$(NODE_ECO_SETTINGS))
 
 $(NODE_ECO_ODB): $(NODE_ECO_STAMPS)/eco
@@ -72,7 +72,7 @@ $(NODE_ECO_ODB): $(NODE_ECO_STAMPS)/eco
 
 # Fix stage after the route
 $(NODE_ECO_STAMPS)/fix: $(NODE_ECO_ODB) FORCE
-	$(call stamp,$(NODE_ECO_ODB) $(NODE_ECO_STAGE)/eco.spef $(NODE_ECO_CONFIG) $(NODE_ECO_FIX_CONFIG) flow/eco/eco_fix.tcl \
+	$(call stamp,$(NODE_ECO_ODB) $(NODE_ECO_STAGE)/eco.spef $(NODE_ECO_CONFIG) $(NODE_ECO_FIX_CONFIG) flow/eco/eco_fix.tcl flow/eco/wire_type.tcl \
 	  constraints/prec_node_func.sdc constraints/prec_node_func_eco.sdc,$(NODE_ECO_SETTINGS))
 
 $(NODE_ECO_FIXED): $(NODE_ECO_STAMPS)/fix
@@ -128,7 +128,7 @@ cluster-eco: $(CLUSTER_ECO_FINAL)
 # ECO stage
 $(CLUSTER_ECO_STAMPS)/eco: $(CLUSTER_ECO_NEEDS) $(NODE_ECO_VIEWS)/prec_node_slow.lib FORCE
 	$(call stamp,$(CLUSTER_ECO_BASE) $(wildcard $(CLUSTER_ECO_SPEF)/*.spef) $(NODE_ECO_VIEWS)/prec_node_slow.lib \
-	  $(NODE_ECO_VIEWS)/prec_node_fast.lib $(CLUSTER_ECO_CONFIG) flow/eco/eco.tcl \
+	  $(NODE_ECO_VIEWS)/prec_node_fast.lib $(CLUSTER_ECO_CONFIG) flow/eco/eco.tcl flow/eco/wire_type.tcl \
 	  constraints/prec_cluster_func.sdc constraints/prec_cluster_func_eco.sdc,$(CLUSTER_ECO_SETTINGS))
 
 $(CLUSTER_ECO_ODB): $(CLUSTER_ECO_STAMPS)/eco
@@ -139,7 +139,7 @@ $(CLUSTER_ECO_ODB): $(CLUSTER_ECO_STAMPS)/eco
 # Fix stage after the route
 $(CLUSTER_ECO_STAMPS)/fix: $(CLUSTER_ECO_ODB) FORCE
 	$(call stamp,$(CLUSTER_ECO_ODB) $(CLUSTER_ECO_STAGE)/eco.spef $(NODE_ECO_VIEWS)/prec_node_slow.lib $(NODE_ECO_VIEWS)/prec_node_fast.lib \
-	  $(CLUSTER_ECO_CONFIG) $(CLUSTER_ECO_FIX_CONFIG) flow/eco/eco_fix.tcl \
+	  $(CLUSTER_ECO_CONFIG) $(CLUSTER_ECO_FIX_CONFIG) flow/eco/eco_fix.tcl flow/eco/wire_type.tcl \
 	  constraints/prec_cluster_func.sdc constraints/prec_cluster_func_eco.sdc,$(CLUSTER_ECO_SETTINGS))
 
 $(CLUSTER_ECO_FIXED): $(CLUSTER_ECO_STAMPS)/fix

@@ -73,6 +73,10 @@ set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 
 source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/eco/wire_type.tcl
+
+# Clock wires as read, for the check after the route
+set clock_record [clock_wire_record $block]
 
 # Parasitics of each corner as sign-off extracted them from the base,
 # else an own extraction with sign-off's rules. They come before the
@@ -273,8 +277,9 @@ global_route -end_incremental
 
 # A detailed route on a routed block can stop with DRT-1231 on a pin that
 # the change did not touch. That pin's net loses its wires too, and the
-# route runs again. The pins are kept in the reports, so that a later run
-# of the stage clears them before its first route.
+# route runs again, unless it is a clock net. The pins are kept in the
+# reports, so that a later run of the stage clears them before its first
+# route.
 proc clear_pins {file} {
   set found 0
   if {![file exists $file]} { return 0 }
@@ -284,7 +289,7 @@ proc clear_pins {file} {
   foreach {match name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
     set iterm [[ord::get_db_block] findITerm $name]
     if {$iterm eq "NULL"} { set iterm [[ord::get_db_block] findITerm [string map {\\ {}} $name]] }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
     set wire [[$iterm getNet] getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     incr found
@@ -294,6 +299,10 @@ proc clear_pins {file} {
 set access_record $reports/route_access.log
 puts "pins cleared from earlier runs: [clear_pins $access_record]"
 
+# Clock wires go to the router as FIXED (wire_type.tcl) and come back
+# ROUTED; any clock wire that differs from its base afterwards fails the
+# stage.
+puts "clock wires fixed for the route: [set_clock_wire_type $block FIXED]"
 set route_args [list -output_drc $reports/route_drc.rpt -output_maze $reports/maze.log \
   -droute_end_iter 64 -verbose 1]
 for {set attempt 1} {1} {incr attempt} {
@@ -304,6 +313,9 @@ for {set attempt 1} {1} {incr attempt} {
   exec grep {does not have access point} $route_log >> $access_record
   if {![clear_pins $route_log]} { error "no pin named in $route_log" }
 }
+puts "clock wires routed again: [set_clock_wire_type $block ROUTED]"
+set clock_wires_moved [clock_wires_changed $block $clock_record ROUTED]
+puts "clock wires that differ from the base: [llength $clock_wires_moved] [lrange $clock_wires_moved 0 9]"
 
 # Fill goes in after routing, as in the flow. The placer fills every gap
 # again. Fill cells that land exactly where a base one stood take its
@@ -355,4 +367,5 @@ if {[dict get $changes registers_added]} { lappend failures "[dict get $changes 
 if {[dict get $changes removed]} { lappend failures "[dict get $changes removed] cells removed" }
 if {$share > $::env(ECO_CHANGE_PERCENT)} { lappend failures "[format %.2f $share]% of instances changed" }
 if {$violations} { lappend failures "$violations routing violations" }
+if {[llength $clock_wires_moved]} { lappend failures "[llength $clock_wires_moved] clock wires changed" }
 if {[llength $failures]} { error "ECO revision of $level: [join $failures {, }]" }

@@ -74,6 +74,10 @@ set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 
 source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/eco/wire_type.tcl
+
+# Clock wires as read, for the check after the route
+set clock_record [clock_wire_record $block]
 
 # The stage's route is timed on the extraction that the stage wrote after
 # its database. Extracting here would come before the route, and
@@ -307,6 +311,9 @@ file delete $reports/route_drc.rpt
 
 if {[llength $rerouted]} {
   puts "pins cleared from earlier runs: [clear_pins $access_record]"
+  # Clock wires go to the router as FIXED (wire_type.tcl) and come back
+  # ROUTED.
+  puts "clock wires fixed for the route: [set_clock_wire_type $block FIXED]"
   set route_args [list -output_drc $reports/route_drc.rpt -output_maze $reports/maze.log \
     -droute_end_iter 64 -verbose 1]
   for {set attempt 1} {1} {incr attempt} {
@@ -317,7 +324,11 @@ if {[llength $rerouted]} {
     exec grep {does not have access point} $route_log >> $access_record
     if {![clear_pins $route_log]} { error "no pin named in $route_log" }
   }
+  puts "clock wires routed again: [set_clock_wire_type $block ROUTED]"
 }
+# Any clock wire that differs from the stage's input fails the stage.
+set clock_wires_moved [clock_wires_changed $block $clock_record ROUTED]
+puts "clock wires that differ from the input: [llength $clock_wires_moved] [lrange $clock_wires_moved 0 9]"
 
 # Fill goes in after routing. Fill cells that land exactly where one
 # stood take its name back, so that only the displaced ones count as
@@ -378,6 +389,7 @@ set failures {}
 if {[dict get $changes registers_added]} { lappend failures "[dict get $changes registers_added] registers added" }
 if {[dict get $changes removed]} { lappend failures "[dict get $changes removed] cells removed" }
 if {$clock_touched} { lappend failures "$clock_touched clock nets on changed cells" }
+if {[llength $clock_wires_moved]} { lappend failures "[llength $clock_wires_moved] clock wires changed" }
 if {$violations} { lappend failures "$violations routing violations" }
 if {$setup < 0} { lappend failures [format "setup %.2f ps" $setup] }
 if {$hold < $margin} { lappend failures [format "hold %.2f ps, under the %s ps margin" $hold $margin] }
