@@ -315,6 +315,18 @@ view-derate-test:
 	PYTHON_EXE=$(PYTHON_EXE) bash scripts/view_derate/cases.sh
 
 # ---------------------------------------------------------------------
+# Wire type of the ECO routes
+# ---------------------------------------------------------------------
+
+# Crafted wires on the platform's technology (flow/eco/wire_type_test.tcl)
+.PHONY: wire-type-test
+wire-type-test:
+	mkdir -p build
+	FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit flow/eco/wire_type_test.tcl > build/wire_type_test.log 2>&1 || true
+	cat build/wire_type_test.log | grep -v '^\[INFO'
+	tail -1 build/wire_type_test.log | grep -qx 'wire type test: PASS'
+
+# ---------------------------------------------------------------------
 # Whole project
 # ---------------------------------------------------------------------
 
@@ -334,7 +346,7 @@ model-test:
 	python3 -m pytest -q model
 
 # cluster.mk adds its own checks to CLUSTER_CI.
-ci: model-test fourstate scan-proof-test view-derate-test signoff-sources node-ci $(CLUSTER_CI)
+ci: model-test fourstate scan-proof-test view-derate-test wire-type-test signoff-sources node-ci $(CLUSTER_CI)
 
 # Every level from a clean checkout to GDS, then the full sign-off run of
 # each level, recorded in runs/signoff.csv, and the project's own checks.
