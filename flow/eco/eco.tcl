@@ -146,6 +146,28 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+# Registers, latches and clock gates keep their masters, as in the fix
+# stage (eco_fix.tcl). A resized or Vt-swapped one is a changed cell, and
+# its clock net lost its wires to the route (9 clock nets in the first
+# run with fixed clock wires); a dont-touch mark would stop the buffering
+# of its data pins instead. The tree's dummy loads drive nothing and are
+# left out.
+set families {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+    set drives 0
+    foreach pin [$inst getITerms] { if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { set drives 1 } }
+    if {$drives && [regexp {^(.+?)x\d} [[$inst getMaster] getName] match family]} {
+      dict set families ${family}x* 1
+    }
+  }
+}
+set_dont_use [dict keys $families]
+puts "masters kept on clock sinks: [dict keys $families]"
+
 # Transition on data nets first, then hold with the level's margin. The
 # repair reads new nets without wires, so it aims below the limit.
 # Hold repair stops where setup would fail, and setup is repaired after
@@ -266,9 +288,18 @@ if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "signal"} {
     if {![dict exists $listed [$net getName]]} { lappend rerouted $net }
   }
 }
+# A clock net keeps its wires; one on a changed cell is a failure.
+set clock_touched 0
+set signal_nets {}
 foreach net $rerouted {
+  if {[$net getSigType] eq "CLOCK"} {
+    incr clock_touched
+    continue
+  }
+  lappend signal_nets $net
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
+set rerouted $signal_nets
 puts "nets to reroute: [llength $rerouted]"
 
 # New cells' supply pins are joined before the router reads them
@@ -367,5 +398,6 @@ if {[dict get $changes registers_added]} { lappend failures "[dict get $changes 
 if {[dict get $changes removed]} { lappend failures "[dict get $changes removed] cells removed" }
 if {$share > $::env(ECO_CHANGE_PERCENT)} { lappend failures "[format %.2f $share]% of instances changed" }
 if {$violations} { lappend failures "$violations routing violations" }
+if {$clock_touched} { lappend failures "$clock_touched clock nets on changed cells" }
 if {[llength $clock_wires_moved]} { lappend failures "[llength $clock_wires_moved] clock wires changed" }
 if {[llength $failures]} { error "ECO revision of $level: [join $failures {, }]" }
