@@ -242,6 +242,12 @@ flat-timing:
 	  --top-netlist $(CLUSTER_RESULTS)/6_final.v --node-netlist $(NODE_RESULTS)/6_final.v \
 	  --top-spef $(FLAT_TOP_SPEF) --node-spef $(FLAT_NODE_SPEF) $(FLAT_ARGS)
 
+# The clock gate library copies that flat timing reads, on crafted
+# libraries in tests/cases
+.PHONY: flat-gate-test
+flat-gate-test:
+	bash scripts/flat_timing/cases.sh
+
 # Utilization, SLVT share and hold-buffer area of each level
 NODE_AREA_ODB    ?= $(NODE_RESULTS)/6_final.odb
 CLUSTER_AREA_ODB ?= $(CLUSTER_RESULTS)/6_final.odb
@@ -346,7 +352,7 @@ model-test:
 	python3 -m pytest -q model
 
 # cluster.mk adds its own checks to CLUSTER_CI.
-ci: model-test fourstate scan-proof-test view-derate-test wire-type-test signoff-sources node-ci $(CLUSTER_CI)
+ci: model-test fourstate scan-proof-test view-derate-test wire-type-test flat-gate-test signoff-sources node-ci $(CLUSTER_CI)
 
 # Every level from a clean checkout to GDS, then the full sign-off run of
 # each level, recorded in runs/signoff.csv, and the project's own checks.

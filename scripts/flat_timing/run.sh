@@ -112,7 +112,7 @@ for corner in $corners; do
 done
 
 mkdir -p "$out"
-rm -f "$out/summary.tsv" "$out/inputs.txt"
+rm -rf "$out/summary.tsv" "$out/inputs.txt" "$out/liberty" "$out/liberty.log"
 
 # Liberty of each corner: the flow's lists for both levels, without the
 # node's own views, since its netlist stands in for them.
@@ -134,6 +134,38 @@ for corner in $corners; do
   for file in ${liberty[$corner]}; do
     [ -s "$file" ] || fail "Liberty $file of the $corner corner not found"
   done
+done
+
+# Clock gates. The platform's integrated clock gates carry the falling
+# edge from CLK to GCLK in two arcs with conditions on ENA and SE, and the
+# rising edge only in an arc without one. sta takes such an arc as the
+# default of the conditional ones and disables it as soon as a condition
+# holds by case analysis: in shift (SE at 1 on every gate) no rising clock
+# edge passes a gate, and every register behind one goes untimed (41,912
+# endpoints on run 021). The sessions read a copy of each library that
+# holds clock gates, with the conditions taken off the GCLK pin's groups;
+# delays and every other line stay as they are. A library whose gates
+# lose no condition, or a gate without a GCLK pin, fails the run.
+gate_library() {
+  local file=$1 copy=$2
+  local reader=cat
+  [[ $file == *.gz ]] && reader="gzip -dc"
+  $reader "$file" | awk -v name="$file" -f scripts/flat_timing/gate_library.awk > "$copy"
+}
+for corner in $corners; do
+  list=
+  for file in ${liberty[$corner]}; do
+    reader=cat
+    [[ $file == *.gz ]] && reader="gzip -dc"
+    if $reader "$file" | grep -q clock_gating_integrated_cell; then
+      copy=$out/liberty/$(basename "${file%.gz}")
+      mkdir -p "$out/liberty"
+      gate_library "$file" "$copy" 2>> "$out/liberty.log" || fail "clock gates of $file: $(tail -1 "$out/liberty.log")"
+      file=$copy
+    fi
+    list="$list $file"
+  done
+  liberty[$corner]=${list# }
 done
 
 # ---------------------------------------------------------------------
