@@ -137,7 +137,40 @@ proc strip_spare_hold {aim} {
 # tree put the synchronizer's leaf later. Each endpoint gets a chain of
 # hold buffers on its load pin, as many as the larger need of the two
 # scenes calls for at each buffer's least delay there, where its func
-# setup slack at slow leaves room for them at their greatest delay.
+# setup slack at slow leaves room for them at their greatest delay. Up to
+# run 021 the child session left the registers behind clock gates
+# untimed (gate_libraries below), and the AXI inputs and the AXI reset
+# synchronizer took their needs from func and from sign-off's figures
+# instead; those stand-ins are gone.
+# The platform's clock gates carry the rising edge from CLK to GCLK only
+# in an arc without a condition, beside two conditional arcs for the
+# falling edge. OpenSTA takes it as their default and disables it once a
+# condition holds by case analysis: with SE at 1 in shift, no rising edge
+# passed a gate, and the child session left every register behind one
+# untimed, the AXI registers and the AXI reset synchronizer among them
+# (the same blind spot read in flat timing, 41,912 endpoints on run 021).
+# The child session reads copies of the libraries with clock gates, the
+# conditions taken off the gates' GCLK groups (flow/scripts/
+# gate_library.awk); the list keeps its order and every other library.
+proc gate_libraries {libraries folder} {
+  file mkdir $folder
+  set list {}
+  foreach library $libraries {
+    set reader [expr {[string match *.gz $library] ? "gzip -dc" : "cat"}]
+    if {[catch {exec {*}$reader $library | grep -c clock_gating_integrated_cell} count]} { set count 0 }
+    if {$count > 0} {
+      set copy [file join $folder [file rootname [file tail $library]][expr {[string match *.gz $library] ? "" : [file extension $library]}]]
+      if {[catch {exec {*}$reader $library | awk -v name=$library -f flow/scripts/gate_library.awk > $copy 2> $copy.log}]} {
+        utl::error FLW 891 "Clock gates of $library: [string trim [read [set channel [open $copy.log]]]][close $channel]"
+      }
+      utl::info FLW 890 [string trim [read [set channel [open $copy.log]]]][close $channel]
+      set library $copy
+    }
+    lappend list $library
+  }
+  return $list
+}
+
 proc shift_hold_needs {tag aim port_aim} {
   set odb $::env(RESULTS_DIR)/5_1_grt_shift.odb
   set table $::env(REPORTS_DIR)/shift_hold_$tag.tsv
@@ -146,9 +179,17 @@ proc shift_hold_needs {tag aim port_aim} {
   set ::env(SHIFT_HOLD_TABLE) $table
   set ::env(SHIFT_HOLD_AIM) $aim
   set ::env(SHIFT_HOLD_PORT_AIM) $port_aim
+  set kept {}
+  foreach corner $::env(CORNERS) {
+    set key [string toupper $corner]_LIB_FILES
+    dict set kept $key $::env($key)
+    set ::env($key) [gate_libraries $::env($key) $::env(OBJECTS_DIR)/shift_liberty]
+  }
   set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : [info nameofexecutable]}]
-  exec $openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) \
-    flow/prec_cluster/shift_hold.tcl > $::env(LOG_DIR)/5_1_shift_hold_$tag.log 2>@1
+  set failed [catch {exec $openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    flow/prec_cluster/shift_hold.tcl > $::env(LOG_DIR)/5_1_shift_hold_$tag.log 2>@1} message]
+  dict for {key value} $kept { set ::env($key) $value }
+  if {$failed} { error $message }
   file delete $odb
   set needs {}
   set channel [open $table]
@@ -161,66 +202,8 @@ proc shift_hold_needs {tag aim port_aim} {
   return $needs
 }
 
-# The AXI registers are clocked through the divider's gate, which shift
-# holds open; OpenSTA passes no edge through an ICG whose enable is held
-# at 1, so the child session leaves them untimed. Their inputs are read
-# in func instead, where the reference register shares the divider's
-# branch: sign-off's func hold slack on axi_wdata[1] (+41.2 ps at SS in
-# run 019) exceeded its shift slack (-34.4 ps) by that branch's
-# reconvergence credit (76.5 ps). Paths from SHIFT_FUNC_PORTS therefore
-# aim SHIFT_FUNC_PORT_EXTRA ps above the margin in func.
-proc func_port_needs {ports aim} {
-  set needs {}
-  foreach scene {slow fast} {
-    foreach path [find_timing_paths -path_delay min -scenes $scene -from $ports \
-                    -group_path_count 100000 -endpoint_path_count 1 -slack_max $aim] {
-      set name [get_full_name [get_property $path endpoint]]
-      dict set needs $name $scene [expr {$aim - [get_property $path slack]}]
-    }
-  }
-  return $needs
-}
-
-# Pins that neither of the flow's views times for hold in shift: the AXI
-# reset synchronizer's first stage is clocked through the divider's gate,
-# which the shift view leaves untimed, and its D pin has no hold check in
-# func, where the reset pins are false for hold. Sign-off times it in
-# shift (rst_axi_n into u_axi_reset_sync/stage1_q at -23.5 ps SS and
-# -8.1 ps FF on run 020, with no buffer of the mend on it). Each entry of
-# SHIFT_HOLD_FIXED is a pin and what sign-off found it short by at slow
-# and at fast, in ps; it needs that plus the margin.
-proc fixed_needs {entries aim} {
-  set needs {}
-  foreach {name slow fast} $entries {
-    if {[get_pins -quiet $name] eq ""} {
-      utl::error FLW 899 "SHIFT_HOLD_FIXED names $name, which is not a pin of the design."
-    }
-    dict set needs $name slow [expr {$slow + $aim}]
-    dict set needs $name fast [expr {$fast + $aim}]
-  }
-  return $needs
-}
-
-proc merge_needs {first second} {
-  dict for {name scenes} $second {
-    dict for {scene need} $scenes {
-      if {![dict exists $first $name $scene] || [dict get $first $name $scene] < $need} {
-        dict set first $name $scene $need
-      }
-    }
-  }
-  return $first
-}
-
-proc mend_shift_hold {aim port_aim func_ports func_aim fixed cell least_slow least_fast most_slow setup_margin} {
+proc mend_shift_hold {aim port_aim cell least_slow least_fast most_slow setup_margin} {
   set needs [shift_hold_needs before $aim $port_aim]
-  set func_needs [func_port_needs $func_ports $func_aim]
-  utl::info FLW 898 "[dict size $func_needs] endpoints from [llength $func_ports] func ports\
-    short of $func_aim ps of hold in func."
-  set needs [merge_needs $needs $func_needs]
-  set fixed_needs [fixed_needs $fixed $port_aim]
-  utl::info FLW 900 "[dict size $fixed_needs] pins that neither view times take fixed needs."
-  set needs [merge_needs $needs $fixed_needs]
   set mended 0
   set buffers 0
   set short {}

@@ -110,9 +110,7 @@ estimate_parasitics -global_routing
 # Hold in scan shift, read in a session of its own (grt_hold.tcl)
 global_route -start_incremental
 set port_aim [expr {$::env(HOLD_SLACK_MARGIN) + $::env(SHIFT_HOLD_PORT_EXTRA)}]
-set func_ports [get_ports $::env(SHIFT_FUNC_PORTS) -filter "direction == input"]
-set func_aim [expr {$::env(HOLD_SLACK_MARGIN) + $::env(SHIFT_FUNC_PORT_EXTRA)}]
-mend_shift_hold $::env(HOLD_SLACK_MARGIN) $port_aim $func_ports $func_aim $::env(SHIFT_HOLD_FIXED) \
+mend_shift_hold $::env(HOLD_SLACK_MARGIN) $port_aim \
   $::env(SHIFT_HOLD_BUFFER) {*}$::env(SHIFT_HOLD_DELAYS) $::env(SETUP_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental \

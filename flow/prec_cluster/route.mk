@@ -37,20 +37,9 @@ export SHIFT_HOLD_DELAYS       = 36 16 50
 
 # Paths from the reset pins, false-pathed for hold in func, aim
 # SHIFT_HOLD_PORT_EXTRA ps higher in shift: sign-off read rst_axi_n 51 ps
-# worse than the flow at global route in run 019. The AXI inputs, whose
-# registers the flow's shift view leaves untimed (the divider's gate is
-# held open), aim SHIFT_FUNC_PORT_EXTRA ps higher in func, which covers
-# the reconvergence credit of 76.5 ps that func gives them and shift
-# does not (grt_hold.tcl).
+# worse than the flow at global route in run 019.
 export SHIFT_HOLD_PORTS        = rst_n rst_axi_n
 export SHIFT_HOLD_PORT_EXTRA   = 65
-export SHIFT_FUNC_PORTS        = axi_*
-export SHIFT_FUNC_PORT_EXTRA   = 95
-
-# Pins that neither view times for hold in shift, each with what sign-off
-# found it short by at slow and at fast, in ps (run 020); they aim at the
-# reset pins' aim above (grt_hold.tcl).
-export SHIFT_HOLD_FIXED        = u_axi_reset_sync/stage1_q$$_DFF_P_/D 24 9
 
 # Port pins onto their tracks before routing
 export PRE_GLOBAL_ROUTE_TCL    = flow/scripts/pin_tracks.tcl

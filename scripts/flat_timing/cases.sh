@@ -16,7 +16,7 @@ status=0
 
 check() {
   local name=$1 expected=$2 output verdict
-  output=$(awk -v name=$name -f scripts/flat_timing/gate_library.awk ${cases}_$name.lib 2>&1 > "$work/$name.lib")
+  output=$(awk -v name=$name -f flow/scripts/gate_library.awk ${cases}_$name.lib 2>&1 > "$work/$name.lib")
   local code=$?
   if [ "$expected" = PASS ]; then
     [ $code -eq 0 ] && cmp -s "$work/$name.lib" ${cases}_good_expected.lib && verdict=ok || verdict=WRONG

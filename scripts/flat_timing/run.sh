@@ -150,7 +150,7 @@ gate_library() {
   local file=$1 copy=$2
   local reader=cat
   [[ $file == *.gz ]] && reader="gzip -dc"
-  $reader "$file" | awk -v name="$file" -f scripts/flat_timing/gate_library.awk > "$copy"
+  $reader "$file" | awk -v name="$file" -f flow/scripts/gate_library.awk > "$copy"
 }
 for corner in $corners; do
   list=

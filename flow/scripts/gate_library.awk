@@ -4,7 +4,8 @@
 
 # Reads a Liberty library and writes it again with the when and sdf_cond
 # attributes taken off the GCLK pin of every integrated clock gate
-# (run.sh gives the reason). Every other line stays as it is. Exits 1,
+# (flat timing's run.sh and the top's shift view, grt_hold.tcl, give the
+# reason). Every other line stays as it is. Exits 1,
 # with the reason on standard error, when the library holds no gate, a
 # gate has no GCLK pin, or a gate's GCLK pin has no condition to take off.
 
