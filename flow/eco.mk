@@ -186,7 +186,8 @@ define handoff
 	  test -s $(HANDOFF_DIR)/$(1)_$(2)/$$file || { echo "$(HANDOFF_DIR)/$(1)_$(2)/$$file was not written"; exit 1; }; done
 endef
 
-HANDOFF_SOURCES := flow/eco/handoff.tcl $(VIEW_DERATE) $(wildcard constraints/*.sdc)
+HANDOFF_SOURCES := flow/eco/handoff.tcl flow/scripts/gate_libraries.tcl flow/scripts/gate_library.awk \
+                   $(VIEW_DERATE) $(wildcard constraints/*.sdc)
 
 $(HANDOFF_STAMPS)/prec_node_base: $(filter $(NODE_FINAL),$(HANDOFF_NEEDS)) FORCE
 	$(call stamp,$(HANDOFF_NODE_BASE)/6_final.odb $(HANDOFF_NODE_BASE)/6_final.gds $(HANDOFF_SOURCES),$(HANDOFF_NODE_BASE))

@@ -9,8 +9,14 @@ set out    $::env(HANDOFF_DIR)
 file mkdir $out
 
 # One corner a session. A hardened node below the level takes its view
-# of the same corner.
-foreach lib $::env(LIB_FILES) {
+# of the same corner. Shift timing reads the clock gate library copies
+# (flow/scripts/gate_libraries.tcl gives the reason).
+set libraries $::env(LIB_FILES)
+if {$task eq "timing" && $::env(HANDOFF_MODE) eq "shift"} {
+  source flow/scripts/gate_libraries.tcl
+  set libraries [gate_libraries $libraries $::env(OBJECTS_DIR)/shift_liberty_$corner]
+}
+foreach lib $libraries {
   read_liberty [string map [list prec_node_slow.lib prec_node_$corner.lib] $lib]
 }
 read_db $::env(HANDOFF_ODB)
