@@ -22,9 +22,11 @@ with 10 ps and 140 ps. Section 10 compares them.
 Neither revision is signed off yet. Every figure in these notes names the
 run that measured it. The node's figures come from run 012, its closure
 pass, which run 018 rebuilt from committed files with the same results.
-The top's figures come from runs 019 to 021, built on that node, and
-name their run. The node's ECO revision was first taken through sign-off
-in run 019 and has had its repair after the route since run 021. The
+The top's figures come from runs 019 to 022, built on that node, and
+name their run; run 022 is the first top built on the node views with
+their derate correction (section 2). The node's ECO revision was first taken through sign-off
+in run 019, has had its repair after the route since run 021 and its
+clock wires fixed for the routes since run 022. The
 top's ECO has not been run to the end. Figures that rest on the SRAMs'
 typical-only timing views or on the specification's SRAM power figures
 are marked as estimates. Every open item is collected in section 11.
@@ -53,7 +55,12 @@ File                                     Contents
 
 The Liberty views are written from the project's SDC without its driving
 cells, because the timing model would otherwise count a driver into every
-arc. The timing model also sets the SDC's derates aside, so each input's
+arc. The shift reports are timed on copies of the libraries that hold
+clock gates, with the conditions taken off the gates' GCLK groups
+(``flow/scripts/gate_libraries.tcl``): OpenSTA disables the gates' only
+arc with the rising edge once ``scan_en`` at 1 makes a condition true, so
+that without the copies no register behind a gate would be timed in
+shift (run 022). The timing model also sets the SDC's derates aside, so each input's
 setup and hold arcs are raised by the difference between its derated and
 its underated margin, both measured in the session that writes the view
 (``scripts/view_derate``). The cluster's reset ports are bounded by
@@ -145,21 +152,19 @@ below for each corner, with the run that measured it.
 ============  ====================  ====================  ====================
 Corner        Top, ``clk_core``     Top, ``clk_axi``      Node, ``clk``
 ============  ====================  ====================  ====================
-SS            584 ps (run 019)      not measured          287.9 ps (run 012)
-TT            not measured          not measured          215.6 ps (run 007)
-FF            not measured          not measured          177.0 ps (run 007)
+SS            640.9 ps (run 022)    634.3 ps (run 022)    287.9 ps (run 012)
+TT            495.5 ps (run 022)    491.6 ps (run 022)    215.6 ps (run 007)
+FF            415.2 ps (run 022)    412.8 ps (run 022)    177.0 ps (run 007)
 ============  ====================  ====================  ====================
 
-The SS figures are the means that sign-off's port-skew check reads. The
-top's tree has been rebuilt since run 011, and no later record gives its
-mean at TT and FF or that of ``clk_axi``. On run 018's top, run 019's
-record reads the two clocks' means at 587 ps and 578 ps at SS. The node's
-figure is measured from its own ``clk`` pin. Inside the cluster each
-node's clock pin is fed from the top's tree.
+The top's figures are the means that sign-off's port-skew check reads on
+run 022's layout (584 ps at SS in run 019, on the tree before run 022's
+new placement). The node's figure is measured from its own ``clk`` pin.
+Inside the cluster each node's clock pin is fed from the top's tree.
 
 The spread of the port registers around the mean is an open item
-(section 11). At SS it reaches 70.5 ps in the top (run 019) and 62.3 ps
-in the node (run 012), against 47 ps.
+(section 11). At SS it reaches 59.6 ps in the top (run 022, on one
+register) and 62.3 ps in the node (run 012), against 47 ps.
 
 4.2 clk_axi and clk_axi_phase
 -----------------------------
@@ -477,6 +482,31 @@ frozen check finds the wires of 178 clock nets changed by the routes,
 although their cells and connections are those of the base. The top's
 ECO was tried once on run 020 and stopped in its route (run 021).
 
+Since run 022 both ECO routes take every clock wire as fixed, and the
+ECO stage keeps the masters of registers, latches and clock gates. The
+revision of run 022 changes 604 instances in its ECO stage (498 added, 91
+resized, 15 Vt-swapped) and 20 more in the repair after the route, which
+aims setup 20 ps past zero; no register is added and none removed, and
+sign-off counts 1.17% of the instances changed. Its sign-off reads
+SIGNOFF OPEN with 27 groups passed, frozen and slack among them: setup
++15.2 ps at SS and hold +9.2 ps at FF with 10 ps of hold uncertainty.
+Open are the frozen base tree's port skew (62.4 ps at SS) and clock pin
+slew (71.9 ps at TT), and 8 pins over 140 ps at SS: six clock pins of
+the frozen tree, up to 175 ps, and two data pins at 147 and 146 ps. The
+project's frozen check finds its 1,027 clock wires equal to the base's.
+
+=====================================  ====================  ====================
+Figure, node                           Base (run 012)        ECO (run 022)
+=====================================  ====================  ====================
+worst setup slack, SS                  +9.4 ps               +15.2 ps
+worst hold slack, FF                   +4.0 ps               +9.2 ps (10 ps uncertainty)
+pins over the transition limit, SS     0 over 200 ps         8 over 140 ps
+port-register skew, SS                 62.3 ps (27)          62.4 ps (27)
+clock pin slew, TT                     73.2 ps               71.9 ps
+cell area                              6,800.2 um2           6,849.2 um2
+power at TT, workload                  50.34 mW, estimate    50.38 mW, estimate
+=====================================  ====================  ====================
+
 11. Open Items
 ==============
 
@@ -484,50 +514,58 @@ The items below are open. Each names the run that showed it.
 
 #. Neither revision is signed off. The node reads SIGNOFF OPEN with only
    its clocks open (run 012, again in run 018), the top SIGNOFF OPEN with
-   23 groups passed (run 021) and the node's ECO revision SIGNOFF OPEN
-   with 27 groups passed (run 021). The misses stand in the project's
-   pending list.
-#. The top misses setup by 12.7 ps at SS on 5 of 19,256 endpoints, all
-   input paths: ``sym_valid`` into the symbol buffer's occupancy count and
-   ``chain_in_data`` into the chain sum (run 021).
-#. The top misses hold by 8.4 ps at FF on 3 input paths in both modes,
-   ``scan_in[3]`` into the top's first scan flop of chain 3 and
-   ``chl_valid`` into the channel slice, whose registers sit late on their
-   leaves (run 021). Hold is met at SS and TT.
-#. Port registers are clocked up to 69.4 ps from their mean at SS in the
-   top, on 14 of 3,315 (run 021), and 62.3 ps in the node, on 27 of 1,753
-   (run 012), against 47 ps. The port budgets of section 5 are therefore
-   not yet met at every register. Three attempts on each level's tree
-   have not closed it (runs 012, 013, 017, 018).
+   23 groups passed (run 022) and the node's ECO revision SIGNOFF OPEN
+   with 27 groups passed (run 022). The misses
+   stand in the project's pending list.
+#. The top misses setup by 27.0 ps at SS on 29 of 19,250 endpoints, all
+   input paths: ``err_in_valid`` into the error unit, ``chain_in_data``
+   into the chain sum and ``sym_valid`` into the symbol buffer's
+   occupancy count (run 022, the first top on the derated node views; run
+   021 read 12.7 ps on 5 on the views without derate).
+#. The top misses hold by 11.3 ps at SS, 2.3 ps at TT and 9.5 ps at FF in
+   both modes, on scan neighbour pairs into SI (``u_error_unit`` and
+   ``u_xout2_slice``), and in shift at FF by 6.9 ps on ``axi_araddr[6]``
+   into ``u_axi_regs/axi_rdata[0]``, where func setup left the shift mend
+   no room (run 022).
+#. Port registers are clocked up to 59.6 ps from their mean at SS and 50.3
+   ps at TT in the top, on one of 3,315 (run 022; met at FF), and 62.3 ps
+   in the node, on 27 of 1,753 (run 012), against 47 ps. The port budgets
+   of section 5 are therefore not yet met at every register. Three
+   attempts on each level's tree have not closed it (runs 012, 013, 017,
+   018).
 #. Clock pins reach 73.2 ps at TT on 8 pins of the node's ``u_control``
-   (run 012) and 71.1 ps on one pin of the top, ``u_sequencer/cmd_op[1]``
-   (run 021), against 60 ps.
-#. One pin of the top exceeds 200 ps at SS on routed parasitics, 206 ps
-   at ``u_xout3_route_slice/place20469`` (run 021).
+   (run 012) and 72.9 ps on one pin of the top,
+   ``u_channel_distributor/hold`` (run 022), against 60 ps.
+#. 25 pins of the top exceed 200 ps at SS on routed parasitics (run 022),
+   worst ``u_xout0_slice/wire22560`` at 288 ps, most of the others the
+   register tree's split and leaf buffer inputs (up to 267 ps); run 021's
+   tree had one, at 206 ps.
 #. Flat timing across both levels misses setup in the functional mode by
-   20.6 ps at the slow corner on 14 endpoints, the top's input paths
-   above, and hold by 0.9 ps at fast on one (run 021). Its shift mode
-   leaves the flops behind clock gates untimed, so shift is not checked
-   flat. It has not been run with the ECO constraints.
-#. The node views written before run 021 carry no derate in their setup
-   and hold arcs. Views written now do, but they are scalars at an ideal
-   input edge (section 2). The top has not been built on them.
+   33.8 ps at the slow corner on 78 endpoints, the top's input paths
+   above and node 3's chain inputs (-11.1 ps), and hold by 11.3 ps at
+   slow and 9.5 ps at fast on the scan pairs above (run 022). Since run
+   022 it times the registers behind clock gates in shift too (section
+   2). It has not been run with the ECO constraints.
+#. The node views carry the derate in their setup and hold arcs since
+   run 021, as scalars at an ideal input edge (section 2).
 #. The sign-off command cannot list node 0's scan inputs, which the top's
    stitch drives, as inserted objects, so the top's equivalence and RTL
    macro items stay open, and the cluster scan shift covers the stitch
-   (run 021). The top's check of the levels waits for both levels.
+   (run 022). The top's check of the levels waits for both levels.
 #. The node keeps +4.0 ps of hold at FF, below the 6 ps that it is to keep
    for flat timing (run 012).
-#. The node's ECO revision moves clock wires (the project's frozen check
-   fails), and its frozen tree's clock pins reach 172 ps at SS against
-   140 ps (run 021).
-#. The top's ECO has not been run to the end, and its hold repair needs a
-   session a corner, because a generated clock's latency mixes corners
-   in one session. Of the hand-off sets of section 2 the node's base and
-   ECO sets and the top's base set have been built (run 021). The
-   shift timing reports of the sets, like flat timing, time no clock
-   through a clock gate whose test enable is held at 1, so they read
-   shift hold better than sign-off does.
+#. The node's ECO revision keeps the base tree's port skew and clock pin
+   slew, and 8 of its pins exceed 140 ps at SS, six clock pins of the
+   frozen tree (up to 175 ps) and two data pins (147 and 146 ps; run
+   022).
+#. The top's ECO has not been run to the end. Its hold repair needs a
+   session a corner: with the slow and fast corners loaded in one
+   session, the capture path of the generated clock ``clk_axi`` is timed
+   with slow-corner delays at fast, and clk_axi hold at fast reads -123.5
+   ps where the fast corner alone reads +10.0 ps (run 022, on run 021's
+   layout). Of the hand-off sets of section 2 the node's base and ECO
+   sets were built again in run 022; the top's base set is of run 021,
+   and the top's ECO set does not exist yet.
 
 The top's power-grid DRC markers of run 011 are gone since run 017, and
 the deck passes on run 019's layout in the rules that it judges, on the

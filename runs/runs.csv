@@ -63,3 +63,6 @@ cluster-grt-21,2026-12-26,prec_cluster,global route (scan paths into the nodes f
 cluster-route-21,2026-12-26,prec_cluster,final (full sign-off with --record),-12.7,-32.5,-8.4,0,0,7528.1,9644761,021_scan_false_path.rst
 node-eco-21,2026-12-26,prec_node,ECO revision (fix stage after the ECO route on its own extraction; sign-off),10.5,0.0,9.7,,0,6848.4,d3fe924,021_scan_false_path.rst
 cluster-eco-21a,2026-12-26,prec_cluster,ECO try on run 020 (repair before routing; stopped in its route),-24.1,,,,,,dd595fd,021_scan_false_path.rst
+cluster-grt-22,2026-12-26,prec_cluster,global route (derated node views; shift view with the clock gate library copies),-44.7,-719.6,8.4,0,,,f58e5c9,022_views_gates_wires.rst
+cluster-route-22,2026-12-26,prec_cluster,final (full sign-off with --record),-27.0,-203.8,-11.3,0,0,7592.2,f58e5c9,022_views_gates_wires.rst
+node-eco-22,2026-12-26,prec_node,ECO revision (clock wires FIXED for both routes; fix stage aimed 20 ps; sign-off),15.2,0.0,9.2,,0,6849.2,94c34c8,022_views_gates_wires.rst

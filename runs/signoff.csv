@@ -1,19 +1,19 @@
 name,figure,value
 prec_cluster,bench_iteration_cycles,32
 prec_cluster,bench_round_trip_cycles,13
-prec_cluster,cell_area_um2,7528.12
+prec_cluster,cell_area_um2,7592.19
 prec_cluster,core_area_um2,174874
 prec_cluster,die_area_um2,176762
 prec_cluster,excepted_endpoints,44
 prec_cluster,exceptions,6
-prec_cluster,hold_slack_ns,-0.008373
+prec_cluster,hold_slack_ns,-0.011271
 prec_cluster,max_delays_ns,0.943
 prec_cluster,period_ns,0.943
-prec_cluster,power_mw,221.694
-prec_cluster,setup_slack_ns,-0.012741
+prec_cluster,power_mw,221.53
+prec_cluster,setup_slack_ns,-0.026972
 prec_cluster,synth_cells,34171
-prec_cluster,timed_endpoints,40869
-prec_cluster,wire_length_um,744005
+prec_cluster,timed_endpoints,40857
+prec_cluster,wire_length_um,746104
 prec_node,bench_iteration_cycles,32
 prec_node,bench_round_trip_cycles,13
 prec_node,cell_area_um2,6800.24
@@ -30,16 +30,16 @@ prec_node,timed_endpoints,21318
 prec_node,wire_length_um,301362
 prec_node_eco,bench_iteration_cycles,32
 prec_node_eco,bench_round_trip_cycles,13
-prec_node_eco,cell_area_um2,6848.39
+prec_node_eco,cell_area_um2,6849.2
 prec_node_eco,core_area_um2,21297.9
 prec_node_eco,die_area_um2,21933.6
-prec_node_eco,eco_changed_pct,1.16584
+prec_node_eco,eco_changed_pct,1.17119
 prec_node_eco,excepted_endpoints,0
 prec_node_eco,exceptions,2
-prec_node_eco,hold_slack_ns,0.009737
+prec_node_eco,hold_slack_ns,0.009206
 prec_node_eco,period_ns,0.943
-prec_node_eco,power_mw,50.3731
-prec_node_eco,setup_slack_ns,0.010501
+prec_node_eco,power_mw,50.3844
+prec_node_eco,setup_slack_ns,0.015156
 prec_node_eco,synth_cells,43121
 prec_node_eco,timed_endpoints,21318
-prec_node_eco,wire_length_um,298802
+prec_node_eco,wire_length_um,299183

@@ -17,26 +17,27 @@ project's own Tcl hooks.
 OPEN, with only clocks open (port-register skew 62.3 ps and clock pin slew
 73.2 ps at TT, both at `u_control`), which three attempts have not closed
 (run record 012); run 018 rebuilt it from committed files with the same
-figures. The top was routed again in run 021 (commit 9644761) on the same
-tree, with the scan paths into the nodes false for setup in func (proved
-on the final netlists by `make scan-proof`) and the reset synchronizer
-that neither flow view times in the shift mend. Its full sign-off run
-(`--record`) reads SIGNOFF OPEN: setup at SS went from -18.9 to -12.7 ps
-(5 endpoints, `sym_valid` into the symbol buffer and the chain sum's
-inputs), hold in shift at SS from -23.5 ps to met, and func and shift
-hold read -8.4 ps at FF on 3 input paths whose registers sit late on
-their leaves. Port skew (69.4 ps at SS), one clock pin at 71.1 ps and one
-pin at 0.206 ns stay open (run record 021). Flat timing reads func setup
--20.6 ps and func hold -0.9 ps at fast, and fails in shift, where 41,912
-endpoints are left unconstrained. The node's ECO revision now
-has a repair after its route and reads SIGNOFF OPEN with 27 groups
-passed, slack among them (setup +10.5 ps, hold +9.7 ps with 10 ps of
-uncertainty), and only the frozen base tree's clock items and 7 pins over
-0.14 ns open; the project's frozen check fails on it, because routing
-moved clock wires (run record 021). The node views now carry the node's
-derates in their check arcs; the top has not yet been built on them.
-Every miss of the levels is listed in `signoff/pending`. Closure changes
-to the RTL go in `rtl/` with their reason (the specification, section 8).
+figures. The top was built again in run 022 from global placement on the
+node views that now carry the node's derates in their check arcs, with a
+shift view at global route that times the registers behind clock gates.
+Its full sign-off run (`--record`) reads SIGNOFF OPEN: setup -27.0 ps at
+SS on 29 input paths (`err_in_valid`, the chain sum's inputs and
+`sym_valid`; the views ask about 5% of the internal path more at the node
+inputs than before), hold -11.3 ps at SS and -9.5 ps at FF on scan
+neighbour pairs, port skew 59.6 ps on one register (run 021: 69.4 ps on
+14; met at FF), one clock pin at 72.9 ps and 25 pins over 0.2 ns on its
+new tree (run record 022). Flat timing now times every register behind a
+clock gate in shift (41,912 endpoints were untimed before) and reads func
+setup -33.8 ps, hold -11.3 ps at slow and -9.5 ps at fast. The node's ECO
+revision was made again with its clock wires fixed for the router: the
+project's frozen check passes (run 021's revision had moved 178 clock
+wires), and sign-off reads SIGNOFF OPEN with 27 groups passed, slack
+among them (setup +15.2 ps, hold +9.2 ps with 10 ps of uncertainty),
+with only the frozen base tree's clock items and 8 pins over 0.14 ns open
+(run record 022). The top's ECO needs a timing session a corner, which
+the ECO scripts do not have yet. Every miss of the levels is listed in `signoff/pending`.
+Closure changes to the RTL go in `rtl/` with their reason (the
+specification, section 8).
 
 ## Targets and results
 
@@ -45,24 +46,24 @@ measured so far, with the run that made it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 943 ps | node: sign-off setup +9.4 ps at SS; top: sign-off setup -12.7 ps at SS (5 endpoints, `sym_valid` into the symbol buffer and the chain sum's inputs), listed | runs 012, 021 (9644761) |
-| Hold at FF | met | node +4.0 ps (6 ps wanted inside the node); top func and shift -8.4 ps at FF on 3 input paths whose registers sit late, met at SS and TT, listed | runs 012, 021 |
+| Core clock, slow corner | 943 ps | node: sign-off setup +9.4 ps at SS; top: sign-off setup -27.0 ps at SS (29 endpoints, all input paths: `err_in_valid`, the chain sum's inputs, `sym_valid`), on the derated node views, listed | runs 012, 022 |
+| Hold at FF | met | node +4.0 ps (6 ps wanted inside the node); top func and shift -9.5 ps at FF, -11.3 ps at SS and -2.3 ps at TT on scan neighbour pairs into SI, listed | runs 012, 022 |
 | Throughput | 32 cycles a subcarrier-iteration | 32 | bench `workload`, sign-off bench check |
 | Round trip, head of four chips | at most 14 cycles | 13 (middle 12 and 11, tail 10, single 7) | bench `roles` runs |
 | Cells | about 124,000 | 43,121 a node and 34,171 top at synthesis (about 206,700) | runs 017 |
 | Partition utilization | 52% at start | node 52% at floorplan, 58.4% routed; the L 73.6% with macros | `make node-area`, `make cluster-area`, runs 007, 011 |
-| SLVT share | at most 25% of cells | node 1.71%, top 9.35% | `make node-area`, `make cluster-area`, runs 012, 021 |
-| Hold buffers | under 10% of cell area | node 9.95% (hold repaired with 25 ps); top 6.79% (7,015 buffers, shift hold buffers among them) | `make node-area`, `make cluster-area`, runs 012, 021 |
-| Spine wiring (review finding 6) | global route without overflow | no overflow; worst cut 667 nets at the notch corner | run 021 |
-| Port register skew | at most 5% of the period | node 62.3 ps on 27 of 1,753 registers against 47 ps, three attempts (listed); top 69.4 ps on 14 of 3,315, three attempts (listed) | runs 012, 021 |
-| Clock pin slew | 60 ps at TT | node 73.2 ps on 8 pins, listed; top 71.1 ps on 1 pin, listed | runs 012, 021 |
-| IR drop | node 1%, top 2% | node 0.70% VDD, 0.76% VSS; top 1.12% VDD, 0.90% VSS | runs 012, 020 |
-| DRC, LVS | clean | node clean (run 018); top LVS clean and DRC clean in the judged rules on the 367 of 1,833 windows that the deck runs (run 020, as in runs 018 and 019) | runs 018, 020 |
-| Flat timing across the hierarchy | met | func slow setup -20.6 ps (14 endpoints, the top's input paths that sign-off reads at -12.7 ps), func fast hold -0.9 ps (1); shift fails on 41,912 unconstrained endpoints (26,002 SI pins behind clock gates that the flat session times no clock through); listed | `make flat-timing`, run 021 |
-| Scan shift, every chain | passes | node 8 chains (run 007), top 8 chains of 3,385 to 3,390 flops (run 021) | `make node-scan-shift`, `make cluster-scan-shift` |
+| SLVT share | at most 25% of cells | node 1.71%, top 9.74% | `make node-area`, `make cluster-area`, runs 012, 022 |
+| Hold buffers | under 10% of cell area | node 9.95% (hold repaired with 25 ps); top 7.89% (8,201 buffers, shift hold buffers among them) | `make node-area`, `make cluster-area`, runs 012, 022 |
+| Spine wiring (review finding 6) | global route without overflow | no overflow; worst cut 669 nets at the notch corner | `make cluster-spine-cuts`, run 022 |
+| Port register skew | at most 5% of the period | node 62.3 ps on 27 of 1,753 registers against 47 ps, three attempts (listed); top 59.6 ps at SS and 50.3 ps at TT on 1 of 3,315, met at FF (listed) | runs 012, 022 |
+| Clock pin slew | 60 ps at TT | node 73.2 ps on 8 pins, listed; top 72.9 ps on 1 pin, listed | runs 012, 022 |
+| IR drop | node 1%, top 2% | node 0.70% VDD, 0.76% VSS; top 1.12% VDD, 1.28% VSS | runs 012, 022 |
+| DRC, LVS | clean | node clean (run 018); top LVS clean and DRC clean in the judged rules on the 367 of 1,833 windows that the deck runs (run 022, as in runs 018 to 021) | runs 018, 022 |
+| Flat timing across the hierarchy | met | func slow setup -33.8 ps (78 endpoints, the top's input paths, and node 3's part at -11.1 ps), hold -11.3 ps at slow and -9.5 ps at fast (scan neighbour pairs); shift times every register behind the clock gates now (0 unconstrained) and misses hold by the same pairs; listed | `make flat-timing`, run 022 |
+| Scan shift, every chain | passes | node 8 chains (run 007), top 8 chains of 3,385 to 3,390 flops (run 022) | `make node-scan-shift`, `make cluster-scan-shift` |
 | Coverage | 90% lines and branches | cluster 100% / 99.5%, node 100% / 99.1% (in CI) | sign-off coverage check |
 | Mutants | 26 of 30, 14 of 20 | passed at both levels; cluster 28 of 30 and 19 of 20 on the RTL of commit 53f273d | sign-off mutants check |
-| ECO revision (10 ps hold, 140 ps transition) | met | node: the ECO stage and a repair after its route (`make node-eco`) changed 615 instances (495 added, 99 resized, 21 Vt-swapped; sign-off's count 1.17% against 5%); sign-off reads SIGNOFF OPEN, 27 groups passed, setup +10.5 ps at SS and hold +9.7 ps at FF; open under pending rows are the frozen base tree's port skew, clock pin slew and 7 pins over 0.14 ns (six of them clock pins); the project's frozen check fails (routing moved the wires of 178 clock nets); ECO forecast 1 endpoint (node, run 012) and 5 (top, run 021) below the need, 0.01% of instances; top ECO tried on run 020 and stopped in its route | runs 012, 020, 021 |
+| ECO revision (10 ps hold, 140 ps transition) | met | node: the ECO stage and a repair after its route (`make node-eco`), clock wires fixed for both routes, changed 604 and then 20 instances (no register added, none removed; sign-off's count 1.17% against 5%); sign-off reads SIGNOFF OPEN, 27 groups passed, frozen and slack among them (setup +15.2 ps at SS, hold +9.2 ps at FF); open under pending rows are the frozen base tree's port skew, clock pin slew and 8 pins over 0.14 ns (six of them clock pins); the project's frozen check passes (clock wires equal the base); ECO forecast 1 endpoint (node, run 012) and 16 (top, run 022, 0.03%) below the need; top ECO not yet run (it needs a session a corner) | runs 012, 022 |
 
 ## Layout of the repository
 
@@ -120,7 +121,11 @@ session a mode and corner), `scan-proof` (the structure behind the func
 false path on the nodes' `scan_in` pins, on both final netlists) and
 `fourstate`. Each is seen to fail on a bad input, as its script's options
 show; `scan-proof-test` runs the scan proof on crafted bad netlists,
-libraries and constraints in CI.
+libraries and constraints in CI, and `view-derate-test`, `wire-type-test`
+and `flat-gate-test` run the views' derate correction, the ECO routes'
+clock wire rewrite and the clock gate library copy on crafted inputs
+there too. `node-eco-frozen` compares the node's ECO revision with its
+base: outline, macros, pins, supply wires, clock cells, nets and wires.
 
 `build/` is where every result goes; it may be a link to a cache folder.
 A stage is redone when the content of its inputs changes.
