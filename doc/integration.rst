@@ -564,8 +564,8 @@ The items below are open. Each names the run that showed it.
    with slow-corner delays at fast, and clk_axi hold at fast reads -123.5
    ps where the fast corner alone reads +10.0 ps (run 022, on run 021's
    layout). Of the hand-off sets of section 2 the node's base and ECO
-   sets were built again in run 022; the top's base set is of run 021,
-   and the top's ECO set does not exist yet.
+   sets and the top's base set were built again in run 022; the top's
+   ECO set does not exist yet.
 
 The top's power-grid DRC markers of run 011 are gone since run 017, and
 the deck passes on run 019's layout in the rules that it judges, on the

@@ -283,12 +283,14 @@ built again with the library copies in their shift reports. The ECO
 set's shift report now reads hold at FF at +9.2 ps, as sign-off does
 (16.5 ps against sign-off's 9.7 ps on run 021's revision), and its func
 setup at SS +15.2 ps, as sign-off does; the base set's shift hold at FF
-reads +4.0 ps.
+reads +4.0 ps. The top's base set of run 022 (``make
+build/handoff/prec_cluster_base/prec_cluster.gds``) reads func setup at
+SS -27.0 ps, func and shift hold at FF -9.5 ps, as sign-off does.
 
 Not run
 =======
 
 * The top's ECO: it needs a session a corner (cause 3), which the ECO
   scripts do not have yet.
-* The top's base hand-off set of run 022 and ``signoff run --release``.
+* ``signoff run --release``.
 * A top run that closes the input paths or the register tree's slews.
