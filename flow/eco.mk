@@ -111,10 +111,17 @@ CLUSTER_ECO_SPEF       ?= build/signoff/prec_cluster/parasitics
 CLUSTER_ECO_NEEDS      ?= $(CLUSTER_FINAL)
 CLUSTER_ECO_CONFIG     := flow/eco/prec_cluster.mk
 CLUSTER_ECO_FIX_CONFIG := flow/eco/prec_cluster_fix.mk
-CLUSTER_ECO_SETTINGS   := NUM_CORES=$(ECO_CORES) DONT_USE_CELLS=$(DONT_USE) CLUSTER_ECO_BASE=$(CLUSTER_ECO_BASE)
+# The top's ECO routes the whole top again, as its base route does, on
+# as many threads (eight).
+CLUSTER_ECO_CORES      := 8
+CLUSTER_ECO_SOURCES    := flow/eco/eco.tcl flow/eco/wire_type.tcl flow/eco/hold_sessions.tcl flow/eco/hold_needs.tcl \
+                          flow/scripts/gate_libraries.tcl flow/scripts/gate_library.awk \
+                          constraints/prec_cluster_func.sdc constraints/prec_cluster_func_eco.sdc \
+                          constraints/prec_cluster_shift.sdc constraints/prec_cluster_shift_eco.sdc
+CLUSTER_ECO_SETTINGS   := NUM_CORES=$(CLUSTER_ECO_CORES) DONT_USE_CELLS=$(DONT_USE) CLUSTER_ECO_BASE=$(CLUSTER_ECO_BASE)
 CLUSTER_ECO_ORFS        = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
                           DESIGN_CONFIG=$(CLUSTER_ECO_CONFIG) WORK_HOME=$(CLUSTER_ECO_WORK) \
-                          NUM_CORES=$(ECO_CORES) 'DONT_USE_CELLS=$(DONT_USE)' \
+                          NUM_CORES=$(CLUSTER_ECO_CORES) 'DONT_USE_CELLS=$(DONT_USE)' \
                           NODE_VIEWS=$(NODE_ECO_VIEWS) NODE_GDS=$(NODE_ECO_FINAL)
 CLUSTER_ECO_FIX_ORFS    = $(subst DESIGN_CONFIG=$(CLUSTER_ECO_CONFIG),DESIGN_CONFIG=$(CLUSTER_ECO_FIX_CONFIG),$(CLUSTER_ECO_ORFS))
 
@@ -128,8 +135,8 @@ cluster-eco: $(CLUSTER_ECO_FINAL)
 # ECO stage
 $(CLUSTER_ECO_STAMPS)/eco: $(CLUSTER_ECO_NEEDS) $(NODE_ECO_VIEWS)/prec_node_slow.lib FORCE
 	$(call stamp,$(CLUSTER_ECO_BASE) $(wildcard $(CLUSTER_ECO_SPEF)/*.spef) $(NODE_ECO_VIEWS)/prec_node_slow.lib \
-	  $(NODE_ECO_VIEWS)/prec_node_fast.lib $(CLUSTER_ECO_CONFIG) flow/eco/eco.tcl flow/eco/wire_type.tcl \
-	  constraints/prec_cluster_func.sdc constraints/prec_cluster_func_eco.sdc,$(CLUSTER_ECO_SETTINGS))
+	  $(NODE_ECO_VIEWS)/prec_node_typical.lib $(NODE_ECO_VIEWS)/prec_node_fast.lib $(CLUSTER_ECO_CONFIG) \
+	  $(CLUSTER_ECO_SOURCES),$(CLUSTER_ECO_SETTINGS))
 
 $(CLUSTER_ECO_ODB): $(CLUSTER_ECO_STAMPS)/eco
 	$(CLUSTER_ECO_ORFS) RUN_SCRIPT=flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_eco \
@@ -138,9 +145,9 @@ $(CLUSTER_ECO_ODB): $(CLUSTER_ECO_STAMPS)/eco
 
 # Fix stage after the route
 $(CLUSTER_ECO_STAMPS)/fix: $(CLUSTER_ECO_ODB) FORCE
-	$(call stamp,$(CLUSTER_ECO_ODB) $(CLUSTER_ECO_STAGE)/eco.spef $(NODE_ECO_VIEWS)/prec_node_slow.lib $(NODE_ECO_VIEWS)/prec_node_fast.lib \
-	  $(CLUSTER_ECO_CONFIG) $(CLUSTER_ECO_FIX_CONFIG) flow/eco/eco_fix.tcl flow/eco/wire_type.tcl \
-	  constraints/prec_cluster_func.sdc constraints/prec_cluster_func_eco.sdc,$(CLUSTER_ECO_SETTINGS))
+	$(call stamp,$(CLUSTER_ECO_ODB) $(CLUSTER_ECO_STAGE)/eco.spef $(NODE_ECO_VIEWS)/prec_node_slow.lib \
+	  $(NODE_ECO_VIEWS)/prec_node_typical.lib $(NODE_ECO_VIEWS)/prec_node_fast.lib \
+	  $(CLUSTER_ECO_CONFIG) $(CLUSTER_ECO_FIX_CONFIG) flow/eco/eco_fix.tcl $(filter-out flow/eco/eco.tcl,$(CLUSTER_ECO_SOURCES)),$(CLUSTER_ECO_SETTINGS))
 
 $(CLUSTER_ECO_FIXED): $(CLUSTER_ECO_STAMPS)/fix
 	$(CLUSTER_ECO_FIX_ORFS) RUN_SCRIPT=flow/eco/eco_fix.tcl RUN_LOG_NAME_STEM=6_eco_fix \

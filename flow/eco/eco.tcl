@@ -82,14 +82,18 @@ set clock_record [clock_wire_record $block]
 # else an own extraction with sign-off's rules. They come before the
 # constraints, because the port budgets count from the registers' mean
 # clock arrival.
-foreach corner $corners {
-  set spef $::env(ECO_SPEF_DIR)/[dict get $::env(ECO_SPEF_NAMES) $corner].spef
+set spef_of {}
+foreach {corner name} $::env(ECO_SPEF_NAMES) {
+  set spef $::env(ECO_SPEF_DIR)/$name.spef
   if {![file exists $spef]} {
     set spef $results/base.spef
     if {![file exists $spef]} { extract $spef }
   }
-  puts "parasitics at $corner: $spef"
-  read_spef -corner $corner $spef
+  dict set spef_of $corner $spef
+}
+foreach corner $corners {
+  puts "parasitics at $corner: [dict get $spef_of $corner]"
+  read_spef -corner $corner [dict get $spef_of $corner]
 }
 
 set ::clock_tree_built 1
@@ -142,6 +146,15 @@ foreach inst [$block getInsts] {
 # Repair
 # ---------------------------------------------------------------------
 
+# Where ECO_SESSIONS lists them, each mode and corner reads its hold on
+# the base in a session of its own (hold_sessions.tcl).
+set sessions [info exists ::env(ECO_SESSIONS)]
+if {$sessions} {
+  source flow/eco/hold_sessions.tcl
+  set ::env(ECO_NEEDS_AIM) $hold_aim
+  set base_tables [session_tables $base_odb $spef_of base]
+}
+
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
@@ -172,10 +185,16 @@ puts "masters kept on clock sinks: [dict keys $families]"
 # repair reads new nets without wires, so it aims below the limit.
 # Hold repair stops where setup would fail, and setup is repaired after
 # it only where a slew fix cost some.
+# With ECO_SESSIONS the sessions' needs are mended by hand instead, where
+# the setup slack at slow leaves room.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
-repair_timing -hold -hold_margin $hold_aim -setup_margin 0 \
-  -max_buffer_percent $::env(ECO_BUFFER_PERCENT) \
-  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+if {$sessions} {
+  mend_hold $base_tables eco_hold
+} else {
+  repair_timing -hold -hold_margin $hold_aim -setup_margin 0 \
+    -max_buffer_percent $::env(ECO_BUFFER_PERCENT) \
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+}
 repair_timing -setup -setup_margin $setup_aim \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 
@@ -183,7 +202,11 @@ repair_timing -setup -setup_margin $setup_aim \
 # Each gets a buffer of its own on its load pin.
 set leftovers 0
 set mended {}
-foreach path [find_timing_paths -path_delay min -group_path_count 500 -slack_max [expr {$hold_aim - 0.1}]] {
+set leftover_paths {}
+if {!$sessions} {
+  set leftover_paths [find_timing_paths -path_delay min -group_path_count 500 -slack_max [expr {$hold_aim - 0.1}]]
+}
+foreach path $leftover_paths {
   set pin [get_property $path endpoint]
   set name [get_full_name $pin]
   if {[dict exists $mended $name] || [get_property $pin direction] ne "input"} continue

@@ -142,6 +142,19 @@ foreach inst [$block getInsts] {
 # Repair
 # ---------------------------------------------------------------------
 
+# Where ECO_SESSIONS lists them, each mode and corner reads its hold on
+# the stage's input in a session of its own (hold_sessions.tcl).
+set hold_aim [expr {$margin + $::env(ECO_FIX_HOLD)}]
+set sessions [info exists ::env(ECO_SESSIONS)]
+if {$sessions} {
+  source flow/eco/hold_sessions.tcl
+  set spef_of {}
+  foreach {corner name} $::env(ECO_SPEF_NAMES) { dict set spef_of $corner $spef }
+  set ::env(ECO_NEEDS_AIM) $hold_aim
+  set input_tables [session_tables $::env(ECO_FIX_ODB) $spef_of routed]
+  set input_setup [session_worst $input_tables setup]
+}
+
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
@@ -171,16 +184,24 @@ repair_design -slew_margin $::env(ECO_FIX_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_FIX_SETUP_MARGIN) \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 
-# Hold, stopping where setup would fail
-set hold_aim [expr {$margin + $::env(ECO_FIX_HOLD)}]
-repair_timing -hold -hold_margin $hold_aim -setup_margin 0 \
-  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+# Hold, stopping where setup would fail; with ECO_SESSIONS the sessions'
+# needs are mended by hand instead.
+if {$sessions} {
+  mend_hold $input_tables eco_fix_hold
+} else {
+  repair_timing -hold -hold_margin $hold_aim -setup_margin 0 \
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+}
 
 # repair_timing -hold leaves a few endpoints in each round (RSZ-0064).
 # Each gets a buffer of its own on its load pin.
 set leftovers 0
 set mended {}
-foreach path [find_timing_paths -path_delay min -group_path_count 500 -slack_max [expr {$hold_aim - 0.1}]] {
+set leftover_paths {}
+if {!$sessions} {
+  set leftover_paths [find_timing_paths -path_delay min -group_path_count 500 -slack_max [expr {$hold_aim - 0.1}]]
+}
+foreach path $leftover_paths {
   set pin [get_property $path endpoint]
   set name [get_full_name $pin]
   if {[dict exists $mended $name] || [get_property $pin direction] ne "input"} continue
@@ -377,6 +398,17 @@ report_state final
 
 set setup [worst_slack -max]
 set hold  [worst_slack -min]
+# With ECO_SESSIONS each mode and corner is read on the revision in a
+# session of its own, and the worst of them counts. Where the input
+# missed setup already, the revision fails only if it is worse.
+set setup_floor 0.0
+if {$sessions} {
+  set ::env(ECO_NEEDS_AIM) $margin
+  set final_tables [session_tables $results/6_1_fill.odb [dict map {corner file} $spef_of {set file $results/eco.spef}] final]
+  set setup [session_worst $final_tables setup]
+  set hold  [session_worst $final_tables hold]
+  set setup_floor [expr {min(0.0, $input_setup)}]
+}
 set status [open /proc/self/status]
 regexp {VmHWM:\s+(\d+)} [read $status] match memory
 close $status
@@ -391,7 +423,7 @@ if {[dict get $changes removed]} { lappend failures "[dict get $changes removed]
 if {$clock_touched} { lappend failures "$clock_touched clock nets on changed cells" }
 if {[llength $clock_wires_moved]} { lappend failures "[llength $clock_wires_moved] clock wires changed" }
 if {$violations} { lappend failures "$violations routing violations" }
-if {$setup < 0} { lappend failures [format "setup %.2f ps" $setup] }
+if {$setup < $setup_floor} { lappend failures [format "setup %.2f ps" $setup] }
 if {$hold < $margin} { lappend failures [format "hold %.2f ps, under the %s ps margin" $hold $margin] }
 if {[llength $failures]} {
   file rename -force $results/6_1_fill.odb $reports/6_1_fill.odb

@@ -5,14 +5,33 @@
 include flow/prec_cluster/route.mk
 
 export ECO_SDC            = constraints/prec_cluster_func_eco.sdc
-export ECO_CORNERS        = slow fast
+export ECO_SHIFT_SDC      = constraints/prec_cluster_shift_eco.sdc
 export ECO_SPEF_NAMES     = slow SS typical TT fast FF
+
+# The stage's own session holds the slow corner alone, in func; every
+# mode and corner reads its hold and setup in a session of its own
+# (hold_sessions.tcl gives the reason: with both corners loaded, a probe
+# on run 021's layout read clk_axi's hold at fast 133.5 ps worse than the
+# fast corner alone). ECO_NEEDS_RANGE bounds the setup slacks that the sessions list
+# (ps); a slack above it counts as that much room.
+export ECO_CORNERS        = slow
+export ECO_SESSIONS       = func:slow func:typical func:fast shift:slow shift:typical shift:fast
+export TYPICAL_LIB_FILES  = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                            $(NODE_VIEWS)/prec_node_typical.lib
+export ECO_NEEDS_RANGE    = 300
+
+# Hold buffers' least delay at each corner and greatest at slow (ps), and
+# the setup slack at slow that they leave (ps). A BUFx2_R hold chain read
+# 38 to 41 ps at slow and 17 to 19 ps at fast on run 019's global route.
+export ECO_HOLD_DELAYS     = slow 36 typical 22 fast 16 most 50
+export ECO_HOLD_SETUP_ROOM = 10
 
 # The top's own paths end at its registers, so it needs no block margin.
 export ECO_HOLD_MARGIN    = 0
 export ECO_HOLD_BUFFER    = BUFx2_ASAP7_75t_R
 export ECO_SLEW_MARGIN    = 15
-export ECO_ROUTE_HOLD     = 0
+# The mend aims 3 ps past zero for the wires of the ECO route.
+export ECO_ROUTE_HOLD     = 3
 export ECO_SETUP_MARGIN   = 0
 export ECO_BUFFER_PERCENT = 4
 export ECO_CHANGE_PERCENT = 5
