@@ -242,6 +242,16 @@ flat-timing:
 	  --top-netlist $(CLUSTER_RESULTS)/6_final.v --node-netlist $(NODE_RESULTS)/6_final.v \
 	  --top-spef $(FLAT_TOP_SPEF) --node-spef $(FLAT_NODE_SPEF) $(FLAT_ARGS)
 
+# The ECO revisions with their own constraints: both final netlists and
+# their parasitics, the ECO SDCs (10 ps of hold uncertainty, 140 ps
+# transition)
+.PHONY: flat-timing-eco
+flat-timing-eco:
+	bash scripts/flat_timing/run.sh --out build/reports/flat_timing_eco \
+	  --top-netlist $(CLUSTER_ECO_RESULTS)/6_final.v --node-netlist $(NODE_ECO_RESULTS)/6_final.v \
+	  --top-spef $(CLUSTER_ECO_RESULTS)/6_final.spef --node-spef $(NODE_ECO_RESULTS)/6_final.spef \
+	  --sdc-pattern constraints/prec_cluster_MODE_eco.sdc $(FLAT_ARGS)
+
 # The clock gate library copies that flat timing reads, on crafted
 # libraries in tests/cases
 .PHONY: flat-gate-test
@@ -354,16 +364,19 @@ model-test:
 # cluster.mk adds its own checks to CLUSTER_CI.
 ci: model-test fourstate scan-proof-test view-derate-test wire-type-test flat-gate-test signoff-sources node-ci $(CLUSTER_CI)
 
-# Every level from a clean checkout to GDS, then the full sign-off run of
-# each level, recorded in runs/signoff.csv, and the project's own checks.
-# It takes hours and runs outside CI.
+# Every level from a clean checkout to GDS, both revisions, then the full
+# sign-off run of each level and revision, recorded in runs/signoff.csv,
+# and the project's own checks. It takes hours and runs outside CI.
 # Every check runs even after one fails, and the target fails if any did.
-signoff: ci node-final cluster-final
+signoff: ci node-final cluster-final node-eco cluster-eco
 	@status=0; \
 	for step in "signoff run signoff/prec_node.toml --record" \
 	            "signoff run signoff/prec_cluster.toml --record" \
+	            "signoff run signoff/prec_node_eco.toml --record" \
+	            "signoff run signoff/prec_cluster_eco.toml --record" \
 	            "$(MAKE) node-scan-shift" "$(MAKE) cluster-scan-shift" \
 	            "$(MAKE) node-area" "$(MAKE) cluster-area" "$(MAKE) flat-timing" \
+	            "$(MAKE) node-eco-frozen" "$(MAKE) cluster-eco-frozen" "$(MAKE) flat-timing-eco" \
 	            "$(MAKE) scan-proof"; do \
 	  echo "== $$step"; $$step || { echo "FAILED: $$step"; status=1; }; \
 	done; exit $$status
