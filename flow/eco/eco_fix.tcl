@@ -179,10 +179,15 @@ foreach net [$block getNets] {
 set_dont_use [dict keys $families]
 puts "masters kept on clock sinks: [dict keys $families]"
 
-# Transition and setup
+# Transition and setup. ECO_FIX_SETUP_REPAIR = 0 leaves setup repair out
+# (the level's configuration gives the reason).
 repair_design -slew_margin $::env(ECO_FIX_SLEW_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(ECO_FIX_SETUP_MARGIN) \
-  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+if {![info exists ::env(ECO_FIX_SETUP_REPAIR)] || $::env(ECO_FIX_SETUP_REPAIR)} {
+  repair_timing -setup -setup_margin $::env(ECO_FIX_SETUP_MARGIN) \
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+} else {
+  puts "setup repair left out (ECO_FIX_SETUP_REPAIR = 0)"
+}
 
 # Hold, stopping where setup would fail; with ECO_SESSIONS the sessions'
 # needs are mended by hand instead.

@@ -4,9 +4,17 @@
 
 include flow/eco/prec_cluster.mk
 
-# Setup aim past zero, for the new wires that the repair can't see (ps)
-export ECO_FIX_SETUP_MARGIN = 5
-# Hold aim past ECO_HOLD_MARGIN, for the same wires (ps)
-export ECO_FIX_HOLD         = 2
-# Transition aim under the 140 ps limit (%)
-export ECO_FIX_SLEW_MARGIN  = 5
+# On the top, any cell that this stage changes sends the whole die
+# through the detailed router again: the ECO stage's route of run 023
+# took over 90 minutes on eight threads for 2,448 nets. The stage
+# therefore changes only what breaks the revision's own rules: pins over
+# the 140 ps limit and endpoints under 0 ps of hold in any mode and
+# corner. Its setup repair is left out; the setup misses after the ECO
+# stage of run 023 sit on the chain hop between node 2 and node 3, where
+# the node revision's views ask 51 ps more than the base's, and which the
+# ECO stage's own setup repair did not recover (-39.0 ps before its
+# changes, -47.8 ps after them on estimated wires; run record 023).
+export ECO_FIX_SETUP_REPAIR = 0
+export ECO_FIX_SETUP_MARGIN = 0
+export ECO_FIX_HOLD         = 0
+export ECO_FIX_SLEW_MARGIN  = 0
