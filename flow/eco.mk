@@ -111,9 +111,9 @@ CLUSTER_ECO_SPEF       ?= build/signoff/prec_cluster/parasitics
 CLUSTER_ECO_NEEDS      ?= $(CLUSTER_FINAL)
 CLUSTER_ECO_CONFIG     := flow/eco/prec_cluster.mk
 CLUSTER_ECO_FIX_CONFIG := flow/eco/prec_cluster_fix.mk
-# The top's ECO routes the whole top again, as its base route does, on
-# as many threads (eight).
-CLUSTER_ECO_CORES      := 8
+# The top's ECO routes every signal net of the top again, on twelve
+# threads.
+CLUSTER_ECO_CORES      := 12
 CLUSTER_ECO_SOURCES    := flow/eco/eco.tcl flow/eco/wire_type.tcl flow/eco/hold_sessions.tcl flow/eco/hold_needs.tcl \
                           flow/scripts/gate_libraries.tcl flow/scripts/gate_library.awk \
                           constraints/prec_cluster_func.sdc constraints/prec_cluster_func_eco.sdc \

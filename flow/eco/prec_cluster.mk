@@ -36,5 +36,11 @@ export ECO_SETUP_MARGIN   = 0
 export ECO_BUFFER_PERCENT = 4
 export ECO_CHANGE_PERCENT = 5
 
+# Every signal net is routed again, as on the node (prec_node.mk): in run
+# 023 the incremental route of the 2,448 touched nets stopped on DRT-1231
+# (u_error_unit/local_fifo_q[1][26] D without access point) in its third
+# pass, as the node's did in runs 017 and 018.
+export ECO_REROUTE        = signal
+
 # The final report and GDS take the node's revision.
 export PRE_FINAL_REPORT_TCL = flow/scripts/final_prepare.tcl
