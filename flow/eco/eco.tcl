@@ -146,13 +146,12 @@ foreach inst [$block getInsts] {
 # Repair
 # ---------------------------------------------------------------------
 
-# Where ECO_SESSIONS lists them, each mode and corner reads its hold on
-# the base in a session of its own (hold_sessions.tcl).
+# Where ECO_SESSIONS lists them, each mode and corner reads its hold in
+# a session of its own (hold_sessions.tcl), after the transition repair.
 set sessions [info exists ::env(ECO_SESSIONS)]
 if {$sessions} {
   source flow/eco/hold_sessions.tcl
   set ::env(ECO_NEEDS_AIM) $hold_aim
-  set base_tables [session_tables $base_odb $spef_of base]
 }
 
 remove_fillers
@@ -186,10 +185,20 @@ puts "masters kept on clock sinks: [dict keys $families]"
 # Hold repair stops where setup would fail, and setup is repaired after
 # it only where a slew fix cost some.
 # With ECO_SESSIONS the sessions' needs are mended by hand instead, where
-# the setup slack at slow leaves room.
+# the setup slack at slow leaves room. The sessions read the database as
+# the transition repair left it: in run 023 they read the base before
+# it, the repair put a buffer (load_slew34177) before the inverter that
+# shared u_bank3/done_valid's QN with u_bank3/node_cmd_op[1] SI, the QN
+# delay fell from 96.3 to 65.7 ps, and after the route that SI missed
+# hold by 23.6 ps at slow. Nets that the repair made have no parasitics
+# in the sessions, which times them faster.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 if {$sessions} {
-  mend_hold $base_tables eco_hold
+  set repaired_odb $::env(OBJECTS_DIR)/eco_sessions_repaired.odb
+  write_db $repaired_odb
+  set repaired_tables [session_tables $repaired_odb $spef_of repaired]
+  file delete $repaired_odb
+  mend_hold $repaired_tables eco_hold
 } else {
   repair_timing -hold -hold_margin $hold_aim -setup_margin 0 \
     -max_buffer_percent $::env(ECO_BUFFER_PERCENT) \

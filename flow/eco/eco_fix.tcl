@@ -190,9 +190,14 @@ if {![info exists ::env(ECO_FIX_SETUP_REPAIR)] || $::env(ECO_FIX_SETUP_REPAIR)} 
 }
 
 # Hold, stopping where setup would fail; with ECO_SESSIONS the sessions'
-# needs are mended by hand instead.
+# needs are mended by hand instead, read as the transition repair left
+# the database (eco.tcl gives the reason).
 if {$sessions} {
-  mend_hold $input_tables eco_fix_hold
+  set repaired_odb $::env(OBJECTS_DIR)/eco_fix_sessions_repaired.odb
+  write_db $repaired_odb
+  set repaired_tables [session_tables $repaired_odb $spef_of repaired]
+  file delete $repaired_odb
+  mend_hold $repaired_tables eco_fix_hold
 } else {
   repair_timing -hold -hold_margin $hold_aim -setup_margin 0 \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
