@@ -304,9 +304,11 @@ pictures:
 	python3 scripts/picture/draw_layout.py build/cluster/layout.dump build/cluster/layout.png 600
 
 # The top's ECO revision (runs/prec_cluster_eco_routed.png)
+PICTURE_CLUSTER_ECO_ODB ?= $(CLUSTER_ECO_RESULTS)/6_final.odb
+
 .PHONY: picture-cluster-eco
 picture-cluster-eco:
-	PICTURE_ODB=$(CLUSTER_ECO_RESULTS)/6_final.odb PICTURE_DUMP=build/cluster_eco/layout.dump \
+	PICTURE_ODB=$(PICTURE_CLUSTER_ECO_ODB) PICTURE_DUMP=build/cluster_eco/layout.dump \
 	  openroad -exit -no_init scripts/picture/dump_layout.tcl
 	python3 scripts/picture/draw_layout.py build/cluster_eco/layout.dump build/cluster_eco/layout.png 600
 

@@ -22,8 +22,11 @@ export ECO_NEEDS_RANGE    = 300
 
 # Hold buffers' least delay at each corner and greatest at slow (ps), and
 # the setup slack at slow that they leave (ps). A BUFx2_R hold chain read
-# 38 to 41 ps at slow and 17 to 19 ps at fast on run 019's global route.
-export ECO_HOLD_DELAYS     = slow 36 typical 22 fast 16 most 50
+# 38 to 41 ps at slow and 17 to 19 ps at fast on run 019's global route;
+# in run 023's fix stage one buffer beside u_error_unit/
+# upstream_fifo_q[0][21] SI gave 11.8 ps at fast after its route, where
+# 12.6 ps were needed, so the fast figure is taken from that.
+export ECO_HOLD_DELAYS     = slow 36 typical 22 fast 11 most 50
 export ECO_HOLD_SETUP_ROOM = 10
 
 # The top's own paths end at its registers, so it needs no block margin.
