@@ -507,6 +507,32 @@ cell area                              6,800.2 um2           6,849.2 um2
 power at TT, workload                  50.34 mW, estimate    50.38 mW, estimate
 =====================================  ====================  ====================
 
+The top's ECO was run for the first time in run 023, on run 022's routed
+top and the node revision of run 022. Each mode and corner of the top is
+timed in a session of its own, because a session with the slow and fast
+corners loaded timed the generated clock ``clk_axi`` at fast with its
+slow arrival at the divider's gate (run 022). The stage changed 1,363
+instances (1,262 added, 83 resized, 18 Vt-swapped; 2.52% of 54,004, no
+register added, none removed) and routed every signal net again with the
+clock wires fixed: no routing violation, and no clock wire differs from
+the base. Its own extraction read setup -53.6 ps and hold -23.6 ps at
+slow, the hold on a scan pair whose driver the transition repair had
+unloaded. The repair after the route changed 205 more instances and
+left setup at -52.75 ps at SS and hold at -0.76 ps at fast, in func and
+shift, on one scan pair (``u_error_unit/upstream_fifo_q[0][21]`` SI),
+which the stage's own rules refuse; make wrote no final database, so
+the top's ECO revision has no sign-off run and no hand-off set yet (run
+023). The scripts read the hold sessions after the transition repair
+since, and the mend aims 2 ps past zero, both not yet run.
+
+On the node revision's views the chain hop from node 2 to node 3 misses
+setup at SS by 39.0 ps on the base top already, where the base node's
+views read +11.4 ps: node 2's clock-to-output arc on ``chain_out_data``
+reads 32.1 ps later and node 3's setup arc on ``chain_in_data`` 19.4 ps
+longer, while the top's three link buffers take 116.3 ps against the 30
+ps of wire that the node budgets of section 5 give between two nodes
+(run 023).
+
 11. Open Items
 ==============
 
@@ -558,14 +584,21 @@ The items below are open. Each names the run that showed it.
    slew, and 8 of its pins exceed 140 ps at SS, six clock pins of the
    frozen tree (up to 175 ps) and two data pins (147 and 146 ps; run
    022).
-#. The top's ECO has not been run to the end. Its hold repair needs a
-   session a corner: with the slow and fast corners loaded in one
-   session, the capture path of the generated clock ``clk_axi`` is timed
-   with slow-corner delays at fast, and clk_axi hold at fast reads -123.5
-   ps where the fast corner alone reads +10.0 ps (run 022, on run 021's
-   layout). Of the hand-off sets of section 2 the node's base and ECO
-   sets and the top's base set were built again in run 022; the top's
-   ECO set does not exist yet.
+#. The top's ECO revision does not exist yet: run 023's repair after the
+   route left hold at -0.76 ps at fast on one scan pair and setup at
+   -52.75 ps at SS on the chain hop below, and the stage wrote no final
+   database. The top's ECO hand-off set of section 2 therefore does not
+   exist, and flat timing has not been run with the ECO constraints.
+#. The chain hop between node 2 and node 3 takes 116.3 ps of top wire and
+   buffers against the 30 ps that the node budgets give, which the base
+   nodes' own slack covered and the node revision's does not (setup -39.0
+   ps at SS on the node revision's views before the top's ECO; run 023).
+#. ``signoff run --release`` reads SIGNOFF FAIL on the node (28 groups
+   passed, clocks failed), on the node's ECO revision (28 passed, clocks
+   and electrical failed) and on the top (24 passed; equiv, rtl, slack,
+   clocks, electrical and levels failed), each on the items of its
+   pending rows (run 023). Release 1.0 is not declared, and ``make
+   signoff`` has not been run from a clean checkout.
 
 The top's power-grid DRC markers of run 011 are gone since run 017, and
 the deck passes on run 019's layout in the rules that it judges, on the

@@ -66,3 +66,6 @@ cluster-eco-21a,2026-12-26,prec_cluster,ECO try on run 020 (repair before routin
 cluster-grt-22,2026-12-26,prec_cluster,global route (derated node views; shift view with the clock gate library copies),-44.7,-719.6,8.4,0,,,f58e5c9,022_views_gates_wires.rst
 cluster-route-22,2026-12-26,prec_cluster,final (full sign-off with --record),-27.0,-203.8,-11.3,0,0,7592.2,f58e5c9,022_views_gates_wires.rst
 node-eco-22,2026-12-26,prec_node,ECO revision (clock wires FIXED for both routes; fix stage aimed 20 ps; sign-off),15.2,0.0,9.2,,0,6849.2,94c34c8,022_views_gates_wires.rst
+cluster-eco-23a,2026-12-26,prec_cluster,ECO stage (sessions a mode and corner; after repair on estimated wires; its incremental route stopped on DRT-1231 in its third pass),-47.8,-200.6,9.8,,,,fb79098,023_cluster_eco.rst
+cluster-eco-23b,2026-12-26,prec_cluster,ECO stage (every signal net routed again; own extraction at slow),-53.6,-662.0,-23.6,,0,,bed1c96,023_cluster_eco.rst
+cluster-eco-fix-23,2026-12-26,prec_cluster,ECO fix stage (own extraction; worst of six sessions; no revision written by make),-52.75,-449.1,-0.76,,0,,bed1c96,023_cluster_eco.rst

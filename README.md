@@ -34,8 +34,17 @@ project's frozen check passes (run 021's revision had moved 178 clock
 wires), and sign-off reads SIGNOFF OPEN with 27 groups passed, slack
 among them (setup +15.2 ps, hold +9.2 ps with 10 ps of uncertainty),
 with only the frozen base tree's clock items and 8 pins over 0.14 ns open
-(run record 022). The top's ECO needs a timing session a corner, which
-the ECO scripts do not have yet. Every miss of the levels is listed in `signoff/pending`.
+(run record 022). The top's ECO was run for the first time in run 023,
+each mode and corner timed in a session of its own: it changed 1,363
+instances in its ECO stage and 205 in the repair after its route, both
+routes clean and no clock wire moved, but the repair left hold at -0.76
+ps at fast on one scan pair and setup at -52.75 ps at SS on the chain hop
+from node 2 to node 3, whose 116.3 ps of top wire the node revision's
+views no longer cover (the base nodes' views read +11.4 ps there). The
+stage wrote no final database, so the top's ECO revision has no sign-off
+run yet (run record 023). `signoff run --release` reads SIGNOFF FAIL on
+the node, the node's ECO revision and the top, each on the items of its
+pending rows; release 1.0 is not declared. Every miss of the levels is listed in `signoff/pending`.
 Closure changes to the RTL go in `rtl/` with their reason (the
 specification, section 8).
 
@@ -63,7 +72,7 @@ measured so far, with the run that made it.
 | Scan shift, every chain | passes | node 8 chains (run 007), top 8 chains of 3,385 to 3,390 flops (run 022) | `make node-scan-shift`, `make cluster-scan-shift` |
 | Coverage | 90% lines and branches | cluster 100% / 99.5%, node 100% / 99.1% (in CI) | sign-off coverage check |
 | Mutants | 26 of 30, 14 of 20 | passed at both levels; cluster 28 of 30 and 19 of 20 on the RTL of commit 53f273d | sign-off mutants check |
-| ECO revision (10 ps hold, 140 ps transition) | met | node: the ECO stage and a repair after its route (`make node-eco`), clock wires fixed for both routes, changed 604 and then 20 instances (no register added, none removed; sign-off's count 1.17% against 5%); sign-off reads SIGNOFF OPEN, 27 groups passed, frozen and slack among them (setup +15.2 ps at SS, hold +9.2 ps at FF); open under pending rows are the frozen base tree's port skew, clock pin slew and 8 pins over 0.14 ns (six of them clock pins); the project's frozen check passes (clock wires equal the base); ECO forecast 1 endpoint (node, run 012) and 16 (top, run 022, 0.03%) below the need; top ECO not yet run (it needs a session a corner) | runs 012, 022 |
+| ECO revision (10 ps hold, 140 ps transition) | met | node: the ECO stage and a repair after its route (`make node-eco`), clock wires fixed for both routes, changed 604 and then 20 instances (no register added, none removed; sign-off's count 1.17% against 5%); sign-off reads SIGNOFF OPEN, 27 groups passed, frozen and slack among them (setup +15.2 ps at SS, hold +9.2 ps at FF); open under pending rows are the frozen base tree's port skew, clock pin slew and 8 pins over 0.14 ns (six of them clock pins); the project's frozen check passes (clock wires equal the base); ECO forecast 1 endpoint (node, run 012) and 16 (top, run 022, 0.03%) below the need; top: ECO stage changed 1,363 instances (1,262 added, 83 resized, 18 Vt-swapped, 2.52%), the repair after its route 205 more (0.37%), both routes clean, no clock wire moved; its own timing left hold -0.76 ps at FF on one scan pair and setup -52.75 ps at SS on the chain hop, so no revision was written and none is signed off | runs 012, 022, 023 |
 
 ## Layout of the repository
 
@@ -103,13 +112,15 @@ cluster-scan-shift`) stands in for the stitch.
                         # with its early check
     make node-final     # node partition to GDS
     make cluster-final  # top to GDS on the node's views
-    make signoff        # every level to GDS, then the full sign-off run of
-                        # each level and the project's own checks; hours
+    make signoff        # every level to GDS, both revisions, then the full
+                        # sign-off run of each level and revision and the
+                        # project's own checks; hours
     make node-eco       # ECO revision of the routed node (build/node_eco):
                         # the ECO stage, then a repair on the revision's own
                         # extraction with the changed nets routed again
     make cluster-eco    # ECO revision of the routed top on the node's
-                        # revised views (build/cluster_eco)
+                        # revised views (build/cluster_eco), each mode and
+                        # corner timed in a session of its own
     make handoff        # GDS, netlist, LEF, Liberty, SPEF, SDC and timing
                         # reports of each level and revision in build/handoff
 
@@ -125,7 +136,10 @@ libraries and constraints in CI, and `view-derate-test`, `wire-type-test`
 and `flat-gate-test` run the views' derate correction, the ECO routes'
 clock wire rewrite and the clock gate library copy on crafted inputs
 there too. `node-eco-frozen` compares the node's ECO revision with its
-base: outline, macros, pins, supply wires, clock cells, nets and wires.
+base: outline, macros, pins, supply wires, clock cells, nets and wires;
+`cluster-eco-frozen` does the same for the top, and `flat-timing-eco`
+times both ECO revisions flat with the ECO constraints (neither has run
+yet: the top's revision does not exist, run record 023).
 
 `build/` is where every result goes; it may be a link to a cache folder.
 A stage is redone when the content of its inputs changes.
