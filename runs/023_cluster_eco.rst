@@ -7,8 +7,8 @@ one session, a probe on run 021's layout read the generated clock
 ``clk_axi``'s hold at fast at -123.5 ps, where the fast corner alone read
 +10.0 ps. Run 023 times each mode and corner of the top's ECO in a
 session of its own, makes the top's ECO revision on run 022's routed top
-(layout of commit f58e5c9) and the node revision of run 022, signs it
-off, and runs the release bars (``signoff run --release``) on every
+(layout of commit f58e5c9) and the node revision of run 022, and runs
+the release bars (``signoff run --release``) on every
 level and revision. The node's base and ECO databases are those of run
 022.
 
@@ -50,16 +50,16 @@ On run 022's top, with the node revision's views, sign-off's parasitics
 and the ECO constraints (hold uncertainty 10 ps), the six sessions read
 (aim 3 ps):
 
-=============  ============  ============  =============================
-Session        Setup         Hold          Endpoints under the hold aim
-=============  ============  ============  =============================
-func, slow     -38.97 ps     -16.27 ps     1
-func, typical  +95.40 ps     -7.27 ps      2
-func, fast     +153.85 ps    -14.51 ps     24
-shift, slow    +4,416 ps     -16.27 ps     1
-shift, typical +4,595 ps     -7.27 ps      3
-shift, fast    +4,682 ps     -14.51 ps     43
-=============  ============  ============  =============================
+==============  ============  ============  =============================
+Session         Setup         Hold          Endpoints under the hold aim
+==============  ============  ============  =============================
+func, slow      -38.97 ps     -16.27 ps     1
+func, typical   +95.40 ps     -7.27 ps      2
+func, fast      +153.85 ps    -14.51 ps     24
+shift, slow     +4,416 ps     -16.27 ps     1
+shift, typical  +4,595 ps     -7.27 ps      3
+shift, fast     +4,682 ps     -14.51 ps     43
+==============  ============  ============  =============================
 
 The worst hold endpoints are the scan neighbour pairs that sign-off
 reads on the base (``u_error_unit/sum_q[327]`` SI, 19.3 ps short at
@@ -163,16 +163,16 @@ The top's fix stage
 The fix stage read the six sessions on the ECO stage's routed database
 and its own extraction:
 
-=============  ============  ===========  ============  ===========
-Session        Setup, input  Hold, input  Setup, end    Hold, end
-=============  ============  ===========  ============  ===========
-func, slow     -53.60 ps     -23.55 ps    -52.75 ps     +3.81 ps
-func, typical  +95.66 ps     -21.27 ps    +87.42 ps     +5.34 ps
-func, fast     +136.86 ps    -18.52 ps    +136.88 ps    -0.76 ps
-shift, slow    +4,417 ps     -23.55 ps    +4,417 ps     +3.81 ps
-shift, typical +4,590 ps     -21.27 ps    +4,590 ps     +5.34 ps
-shift, fast    +4,665 ps     -18.52 ps    +4,665 ps     -0.76 ps
-=============  ============  ===========  ============  ===========
+==============  ============  ===========  ============  ===========
+Session         Setup, input  Hold, input  Setup, end    Hold, end
+==============  ============  ===========  ============  ===========
+func, slow      -53.60 ps     -23.55 ps    -52.75 ps     +3.81 ps
+func, typical   +95.66 ps     -21.27 ps    +87.42 ps     +5.34 ps
+func, fast      +136.86 ps    -18.52 ps    +136.88 ps    -0.76 ps
+shift, slow     +4,417 ps     -23.55 ps    +4,417 ps     +3.81 ps
+shift, typical  +4,590 ps     -21.27 ps    +4,590 ps     +5.34 ps
+shift, fast     +4,665 ps     -18.52 ps    +4,665 ps     -0.76 ps
+==============  ============  ===========  ============  ===========
 
 Its transition repair (to the 140 ps limit) put in 156 buffers and
 resized 41 cells in 139 nets, its mend gave 7 endpoints 8 buffers
