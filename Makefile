@@ -351,6 +351,15 @@ wire-type-test:
 	cat build/wire_type_test.log | grep -v '^\[INFO'
 	tail -1 build/wire_type_test.log | grep -qx 'wire type test: PASS'
 
+# Output port drive through the ECO stages, on a crafted netlist
+# (flow/eco/port_drive_test.tcl)
+.PHONY: port-drive-test
+port-drive-test:
+	mkdir -p build
+	FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit flow/eco/port_drive_test.tcl > build/port_drive_test.log 2>&1 || true
+	cat build/port_drive_test.log | grep -v '^\[INFO'
+	tail -1 build/port_drive_test.log | grep -qx 'port drive test: PASS'
+
 # ---------------------------------------------------------------------
 # Whole project
 # ---------------------------------------------------------------------
@@ -371,7 +380,7 @@ model-test:
 	python3 -m pytest -q model
 
 # cluster.mk adds its own checks to CLUSTER_CI.
-ci: model-test fourstate scan-proof-test view-derate-test wire-type-test flat-gate-test signoff-sources node-ci $(CLUSTER_CI)
+ci: model-test fourstate scan-proof-test view-derate-test wire-type-test port-drive-test flat-gate-test signoff-sources node-ci $(CLUSTER_CI)
 
 # Every level from a clean checkout to GDS, both revisions, then the full
 # sign-off run of each level and revision, recorded in runs/signoff.csv,

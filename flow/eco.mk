@@ -62,7 +62,7 @@ node-eco: $(NODE_ECO_FINAL)
 
 # ECO stage
 $(NODE_ECO_STAMPS)/eco: $(NODE_ECO_NEEDS) FORCE
-	$(call stamp,$(NODE_ECO_BASE) $(wildcard $(NODE_ECO_SPEF)/*.spef) $(NODE_ECO_CONFIG) flow/eco/eco.tcl flow/eco/wire_type.tcl \
+	$(call stamp,$(NODE_ECO_BASE) $(wildcard $(NODE_ECO_SPEF)/*.spef) $(NODE_ECO_CONFIG) flow/eco/eco.tcl flow/eco/wire_type.tcl flow/eco/port_drive.tcl \
 	  constraints/prec_node_func.sdc constraints/prec_node_func_eco.sdc,$(NODE_ECO_SETTINGS))
 
 $(NODE_ECO_ODB): $(NODE_ECO_STAMPS)/eco
@@ -72,7 +72,7 @@ $(NODE_ECO_ODB): $(NODE_ECO_STAMPS)/eco
 
 # Fix stage after the route
 $(NODE_ECO_STAMPS)/fix: $(NODE_ECO_ODB) FORCE
-	$(call stamp,$(NODE_ECO_ODB) $(NODE_ECO_STAGE)/eco.spef $(NODE_ECO_CONFIG) $(NODE_ECO_FIX_CONFIG) flow/eco/eco_fix.tcl flow/eco/wire_type.tcl \
+	$(call stamp,$(NODE_ECO_ODB) $(NODE_ECO_STAGE)/eco.spef $(NODE_ECO_CONFIG) $(NODE_ECO_FIX_CONFIG) flow/eco/eco_fix.tcl flow/eco/wire_type.tcl flow/eco/port_drive.tcl \
 	  constraints/prec_node_func.sdc constraints/prec_node_func_eco.sdc,$(NODE_ECO_SETTINGS))
 
 $(NODE_ECO_FIXED): $(NODE_ECO_STAMPS)/fix
@@ -114,7 +114,7 @@ CLUSTER_ECO_FIX_CONFIG := flow/eco/prec_cluster_fix.mk
 # The top's ECO routes every signal net of the top again, on twelve
 # threads.
 CLUSTER_ECO_CORES      := 12
-CLUSTER_ECO_SOURCES    := flow/eco/eco.tcl flow/eco/wire_type.tcl flow/eco/hold_sessions.tcl flow/eco/hold_needs.tcl \
+CLUSTER_ECO_SOURCES    := flow/eco/eco.tcl flow/eco/wire_type.tcl flow/eco/port_drive.tcl flow/eco/hold_sessions.tcl flow/eco/hold_needs.tcl \
                           flow/scripts/gate_libraries.tcl flow/scripts/gate_library.awk \
                           constraints/prec_cluster_func.sdc constraints/prec_cluster_func_eco.sdc \
                           constraints/prec_cluster_shift.sdc constraints/prec_cluster_shift_eco.sdc

@@ -134,6 +134,11 @@ foreach inst [$block getInsts] {
 }
 set base_count [dict size $base]
 
+# Output ports keep the drive that the level above was built on
+# (port_drive.tcl gives the reason).
+source flow/eco/port_drive.tcl
+set port_record [port_drivers $block]
+
 # Base fill cells by master and place
 set filler_at {}
 foreach inst [$block getInsts] {
@@ -227,6 +232,8 @@ foreach path $leftover_paths {
     -buffer_name eco_hold_$leftovers -net_name eco_hold_net_$leftovers
 }
 puts "hold endpoints mended by hand: $leftovers"
+set port_resized [keep_port_drive $block $port_record]
+puts "port drivers resized to their recorded drive: [llength $port_resized] $port_resized"
 report_state repaired
 
 # ---------------------------------------------------------------------
@@ -430,6 +437,8 @@ if {[dict get $changes registers_added]} { lappend failures "[dict get $changes 
 if {[dict get $changes removed]} { lappend failures "[dict get $changes removed] cells removed" }
 if {$share > $::env(ECO_CHANGE_PERCENT)} { lappend failures "[format %.2f $share]% of instances changed" }
 if {$violations} { lappend failures "$violations routing violations" }
+set weaker [weaker_ports $block $port_record]
+if {[llength $weaker]} { lappend failures "[llength $weaker] output ports driven weaker than recorded: [lrange $weaker 0 4]" }
 if {$clock_touched} { lappend failures "$clock_touched clock nets on changed cells" }
 if {[llength $clock_wires_moved]} { lappend failures "[llength $clock_wires_moved] clock wires changed" }
 if {[llength $failures]} { error "ECO revision of $level: [join $failures {, }]" }

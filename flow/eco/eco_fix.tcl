@@ -130,6 +130,11 @@ foreach inst [$block getInsts] {
 }
 set before_count [dict size $before]
 
+# Output ports keep the drive that the level above was built on
+# (port_drive.tcl gives the reason).
+source flow/eco/port_drive.tcl
+set port_record [port_drivers $block]
+
 # Fill cells by master and place
 set filler_at {}
 foreach inst [$block getInsts] {
@@ -223,6 +228,8 @@ foreach path $leftover_paths {
     -buffer_name eco_fix_hold_$leftovers -net_name eco_fix_hold_net_$leftovers
 }
 puts "hold endpoints mended by hand: $leftovers"
+set port_resized [keep_port_drive $block $port_record]
+puts "port drivers resized to their recorded drive: [llength $port_resized] $port_resized"
 report_state repaired
 
 # ---------------------------------------------------------------------
@@ -433,6 +440,8 @@ if {[dict get $changes removed]} { lappend failures "[dict get $changes removed]
 if {$clock_touched} { lappend failures "$clock_touched clock nets on changed cells" }
 if {[llength $clock_wires_moved]} { lappend failures "[llength $clock_wires_moved] clock wires changed" }
 if {$violations} { lappend failures "$violations routing violations" }
+set weaker [weaker_ports $block $port_record]
+if {[llength $weaker]} { lappend failures "[llength $weaker] output ports driven weaker than recorded: [lrange $weaker 0 4]" }
 if {$setup < $setup_floor} { lappend failures [format "setup %.2f ps" $setup] }
 if {$hold < $margin} { lappend failures [format "hold %.2f ps, under the %s ps margin" $hold $margin] }
 if {[llength $failures]} {
