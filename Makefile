@@ -382,14 +382,16 @@ model-test:
 # cluster.mk adds its own checks to CLUSTER_CI.
 ci: model-test fourstate scan-proof-test view-derate-test wire-type-test port-drive-test flat-gate-test signoff-sources node-ci $(CLUSTER_CI)
 
-# Every level from a clean checkout to GDS, both revisions, then the full
-# sign-off run of each level and revision, recorded in runs/signoff.csv,
+# Every level from a clean checkout to GDS, the full sign-off run of each
+# base, both revisions (each ECO reads its base's sign-off parasitics),
+# the sign-off runs of the revisions, all recorded in runs/signoff.csv,
 # and the project's own checks. It takes hours and runs outside CI.
-# Every check runs even after one fails, and the target fails if any did.
-signoff: ci node-final cluster-final node-eco cluster-eco
+# Every step runs even after one fails, and the target fails if any did.
+signoff: ci node-final cluster-final
 	@status=0; \
 	for step in "signoff run signoff/prec_node.toml --record" \
 	            "signoff run signoff/prec_cluster.toml --record" \
+	            "$(MAKE) node-eco" "$(MAKE) cluster-eco" \
 	            "signoff run signoff/prec_node_eco.toml --record" \
 	            "signoff run signoff/prec_cluster_eco.toml --record" \
 	            "$(MAKE) node-scan-shift" "$(MAKE) cluster-scan-shift" \

@@ -61,7 +61,11 @@ NODE_ECO_FINAL := $(NODE_ECO_RESULTS)/6_final.gds
 node-eco: $(NODE_ECO_FINAL)
 
 # ECO stage
+# The stage reads sign-off's parasitics of the base. Without them it
+# would extract the base itself, which re-encodes the wires that the
+# route then reads (eco_fix.tcl gives the count), so make stops instead.
 $(NODE_ECO_STAMPS)/eco: $(NODE_ECO_NEEDS) FORCE
+	@test -n "$(wildcard $(NODE_ECO_SPEF)/*.spef)" || { echo "no sign-off parasitics in $(NODE_ECO_SPEF): run 'signoff run signoff/prec_node.toml' first"; exit 1; }
 	$(call stamp,$(NODE_ECO_BASE) $(wildcard $(NODE_ECO_SPEF)/*.spef) $(NODE_ECO_CONFIG) flow/eco/eco.tcl flow/eco/wire_type.tcl flow/eco/port_drive.tcl \
 	  constraints/prec_node_func.sdc constraints/prec_node_func_eco.sdc,$(NODE_ECO_SETTINGS))
 
@@ -133,7 +137,9 @@ CLUSTER_ECO_FINAL := $(CLUSTER_ECO_RESULTS)/6_final.gds
 cluster-eco: $(CLUSTER_ECO_FINAL)
 
 # ECO stage
+# Sign-off's parasitics of the base, as for the node
 $(CLUSTER_ECO_STAMPS)/eco: $(CLUSTER_ECO_NEEDS) $(NODE_ECO_VIEWS)/prec_node_slow.lib FORCE
+	@test -n "$(wildcard $(CLUSTER_ECO_SPEF)/*.spef)" || { echo "no sign-off parasitics in $(CLUSTER_ECO_SPEF): run 'signoff run signoff/prec_cluster.toml' first"; exit 1; }
 	$(call stamp,$(CLUSTER_ECO_BASE) $(wildcard $(CLUSTER_ECO_SPEF)/*.spef) $(NODE_ECO_VIEWS)/prec_node_slow.lib \
 	  $(NODE_ECO_VIEWS)/prec_node_typical.lib $(NODE_ECO_VIEWS)/prec_node_fast.lib $(CLUSTER_ECO_CONFIG) \
 	  $(CLUSTER_ECO_SOURCES),$(CLUSTER_ECO_SETTINGS))

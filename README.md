@@ -112,12 +112,14 @@ cluster-scan-shift`) stands in for the stitch.
                         # with its early check
     make node-final     # node partition to GDS
     make cluster-final  # top to GDS on the node's views
-    make signoff        # every level to GDS, both revisions, then the full
-                        # sign-off run of each level and revision and the
-                        # project's own checks; hours
+    make signoff        # every level to GDS, the full sign-off run of each
+                        # base, both revisions, the sign-off run of each
+                        # revision and the project's own checks; hours
     make node-eco       # ECO revision of the routed node (build/node_eco):
                         # the ECO stage, then a repair on the revision's own
-                        # extraction with the changed nets routed again
+                        # extraction with the changed nets routed again; it
+                        # reads the base's sign-off parasitics, so the base's
+                        # sign-off run comes first (make stops without them)
     make cluster-eco    # ECO revision of the routed top on the node's
                         # revised views (build/cluster_eco), each mode and
                         # corner timed in a session of its own
@@ -133,9 +135,9 @@ false path on the nodes' `scan_in` pins, on both final netlists) and
 `fourstate`. Each is seen to fail on a bad input, as its script's options
 show; `scan-proof-test` runs the scan proof on crafted bad netlists,
 libraries and constraints in CI, and `view-derate-test`, `wire-type-test`
-and `flat-gate-test` run the views' derate correction, the ECO routes'
-clock wire rewrite and the clock gate library copy on crafted inputs
-there too. `node-eco-frozen` compares the node's ECO revision with its
+`flat-gate-test` and `port-drive-test` run the views' derate correction,
+the ECO routes' clock wire rewrite, the clock gate library copy and the
+ECO stages' output port drive rule on crafted inputs there too. `node-eco-frozen` compares the node's ECO revision with its
 base: outline, macros, pins, supply wires, clock cells, nets and wires;
 `cluster-eco-frozen` does the same for the top, and `flat-timing-eco`
 times both ECO revisions flat with the ECO constraints (neither has run
