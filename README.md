@@ -134,10 +134,11 @@ session a mode and corner), `scan-proof` (the structure behind the func
 false path on the nodes' `scan_in` pins, on both final netlists) and
 `fourstate`. Each is seen to fail on a bad input, as its script's options
 show; `scan-proof-test` runs the scan proof on crafted bad netlists,
-libraries and constraints in CI, and `view-derate-test`, `wire-type-test`
-`flat-gate-test` and `port-drive-test` run the views' derate correction,
-the ECO routes' clock wire rewrite, the clock gate library copy and the
-ECO stages' output port drive rule on crafted inputs there too. `node-eco-frozen` compares the node's ECO revision with its
+libraries and constraints in CI, and `view-derate-test`,
+`wire-type-test`, `flat-gate-test` and `port-drive-test` run the views'
+derate correction, the ECO routes' clock wire rewrite, the clock gate
+library copy and the ECO stages' output port drive rule on crafted inputs
+there too. `node-eco-frozen` compares the node's ECO revision with its
 base: outline, macros, pins, supply wires, clock cells, nets and wires;
 `cluster-eco-frozen` does the same for the top, and `flat-timing-eco`
 times both ECO revisions flat with the ECO constraints (neither has run
