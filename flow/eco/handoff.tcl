@@ -87,9 +87,17 @@ proc notch_obstructions {lef} {
 switch $task {
   view {
     # write_timing_model counts an input's driving cell into every arc,
-    # which would hide hold at the level above.
+    # which would hide hold at the level above. It counts an output's
+    # set_load into every arc too, where the constraints are read after
+    # the parasitics as here: the node's 10 fF stand-in for the top's
+    # load then stood on top of the top's own load, and the node's views
+    # read chain_out_data[5] 28.5 ps later at the smallest load than the
+    # views that the top was built on (flow/scripts/write_views.tcl,
+    # which reads the constraints first). Without either line, the
+    # node's base view from here equals that one (run 024).
     set text [flatten $::env(HANDOFF_SDC)]
     regsub -all -line {^[ \t]*set_driving_cell.*$} $text "" text
+    regsub -all -line {^[ \t]*set_load.*$} $text "" text
     set constraints $out/${level}_${corner}_view.sdc
     set channel [open $constraints w]
     puts $channel $text

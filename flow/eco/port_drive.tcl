@@ -6,10 +6,11 @@
 # arc, whose last stage is the port driver's own library table at the
 # load that the level above puts on the port. The level's constraints
 # load every output with 10 fF, so a weaker driver that a repair puts on
-# a port costs more above than the level's own timing shows. In run 023
-# the node revision's transition repair put wire17115 between place5854
-# and chain_out_data[5]: the node's own timing grew by 7.6 ps, the view's
-# arc at the top's load by 32.1 ps.
+# a port would cost more above than the level's own timing shows. The
+# rule was written for run 023's chain hop, whose node view read 32.1 ps
+# more where the node's own timing grew by 7.6 ps; run 024 found that
+# cause in the view writer instead (flow/eco/handoff.tcl), and the node's
+# ECO stage resized no port driver under this rule. It stays as a guard.
 #
 # port_drivers records each output port's driver master; keep_port_drive
 # resizes a driver whose drive label is below the record's to the
