@@ -54,8 +54,16 @@ File                                     Contents
 =======================================  ===================================================
 
 The Liberty views are written from the project's SDC without its driving
-cells, because the timing model would otherwise count a driver into every
-arc. The shift reports are timed on copies of the libraries that hold
+cells and without its output loads, because the timing model would
+otherwise count a driver into every input arc and the level's own 10 fF
+stand-in for the load above into every output arc, on top of the load
+that the level above puts there. Hand-off views written before run 024
+carried that 10 fF: the node's clock-to-output arcs read up to 28.5 ps
+late at the smallest load (``chain_out_data[5]``, SS), and the node's
+ECO views that the top's ECO of run 023 read were among them. The views
+that the top is built on (``flow/scripts/write_views.tcl``) never
+carried it; with the load left out, the node base's hand-off view equals
+them (run 024). The shift reports are timed on copies of the libraries that hold
 clock gates, with the conditions taken off the gates' GCLK groups
 (``flow/scripts/gate_libraries.tcl``): OpenSTA disables the gates' only
 arc with the rising edge once ``scan_en`` at 1 makes a condition true, so
@@ -525,13 +533,15 @@ the top's ECO revision has no sign-off run and no hand-off set yet (run
 023). The scripts read the hold sessions after the transition repair
 since, and the mend aims 2 ps past zero, both not yet run.
 
-On the node revision's views the chain hop from node 2 to node 3 misses
+On the node revision's views the chain hop from node 2 to node 3 missed
 setup at SS by 39.0 ps on the base top already, where the base node's
 views read +11.4 ps: node 2's clock-to-output arc on ``chain_out_data``
-reads 32.1 ps later and node 3's setup arc on ``chain_in_data`` 19.4 ps
+read 32.1 ps later and node 3's setup arc on ``chain_in_data`` 19.4 ps
 longer, while the top's three link buffers take 116.3 ps against the 30
 ps of wire that the node budgets of section 5 give between two nodes
-(run 023).
+(run 023). Of the 32.1 ps, about 24.5 ps was the view writer's: the
+revision's views carried the node's 10 fF output load in every output
+arc (section 2). The node's own output path grew by 7.6 ps (run 024).
 
 11. Open Items
 ==============
@@ -591,8 +601,10 @@ The items below are open. Each names the run that showed it.
    exist, and flat timing has not been run with the ECO constraints.
 #. The chain hop between node 2 and node 3 takes 116.3 ps of top wire and
    buffers against the 30 ps that the node budgets give, which the base
-   nodes' own slack covered and the node revision's does not (setup -39.0
-   ps at SS on the node revision's views before the top's ECO; run 023).
+   nodes' own slack covered (setup -39.0 ps at SS on the node revision's
+   views before the top's ECO, run 023, of which about 24.5 ps was the
+   views' extra output load, run 024; the top has not been timed on the
+   corrected views yet).
 #. ``signoff run --release`` reads SIGNOFF FAIL on the node (28 groups
    passed, clocks failed), on the node's ECO revision (28 passed, clocks
    and electrical failed) and on the top (24 passed; equiv, rtl, slack,
