@@ -397,6 +397,6 @@ signoff: ci node-final cluster-final
 	            "$(MAKE) node-scan-shift" "$(MAKE) cluster-scan-shift" \
 	            "$(MAKE) node-area" "$(MAKE) cluster-area" "$(MAKE) flat-timing" \
 	            "$(MAKE) node-eco-frozen" "$(MAKE) cluster-eco-frozen" "$(MAKE) flat-timing-eco" \
-	            "$(MAKE) scan-proof"; do \
+	            "$(MAKE) scan-proof" "$(MAKE) handoff-view-check"; do \
 	  echo "== $$step"; $$step || { echo "FAILED: $$step"; status=1; }; \
 	done; exit $$status

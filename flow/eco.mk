@@ -233,6 +233,13 @@ handoff-node:    $(HANDOFF_DIR)/prec_node_base/prec_node.gds $(HANDOFF_DIR)/prec
 handoff-cluster: $(HANDOFF_DIR)/prec_cluster_base/prec_cluster.gds $(HANDOFF_DIR)/prec_cluster_eco/prec_cluster.gds
 handoff:         handoff-node handoff-cluster
 
+# The node base's hand-off views against the views that the top was
+# built on: two scripts, one database, so they must be equal
+# (scripts/view_compare/run.sh)
+.PHONY: handoff-view-check
+handoff-view-check: $(HANDOFF_DIR)/prec_node_base/prec_node.gds
+	bash scripts/view_compare/run.sh prec_node $(HANDOFF_DIR)/prec_node_base $(CLUSTER_VIEWS)
+
 # ---------------------------------------------------------------------
 # Own checks of the revisions
 # ---------------------------------------------------------------------

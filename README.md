@@ -85,7 +85,7 @@ measured so far, with the run that made it.
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS settings and hooks by level: synthesis, scan, floorplan, power grid, placement, clock tree, routing |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations; `*.limits.toml` are the specification's locked limits |
-| `scripts/` | the project's own checks: floorplan targets, four-state reset simulation, scan shift simulation, flat timing, area (utilization, SLVT share, hold buffers), ECO forecast, ECO frozen-object comparison, notch pin table, bump table |
+| `scripts/` | the project's own checks: floorplan targets, four-state reset simulation, scan shift simulation, flat timing, area (utilization, SLVT share, hold buffers), ECO forecast, ECO frozen-object comparison, hand-off view comparison, notch pin table, bump table |
 | `doc/` | specification, interface, integration notes, notch pin table, design review record |
 | `runs/` | run table and run records |
 
@@ -140,7 +140,10 @@ derate correction, the ECO routes' clock wire rewrite, the clock gate
 library copy and the ECO stages' output port drive rule on crafted inputs
 there too. `node-eco-frozen` compares the node's ECO revision with its
 base: outline, macros, pins, supply wires, clock cells, nets and wires;
-`cluster-eco-frozen` does the same for the top, and `flat-timing-eco`
+`cluster-eco-frozen` does the same for the top; `handoff-view-check`
+compares the node base's hand-off Liberty views with the views that the
+top was built on, which must be equal (they were not before run 024, and
+the check fails on that output); and `flat-timing-eco`
 times both ECO revisions flat with the ECO constraints (neither has run
 yet: the top's revision does not exist, run record 023).
 
