@@ -69,3 +69,6 @@ node-eco-22,2026-12-26,prec_node,ECO revision (clock wires FIXED for both routes
 cluster-eco-23a,2026-12-26,prec_cluster,ECO stage (sessions a mode and corner; after repair on estimated wires; its incremental route stopped on DRT-1231 in its third pass),-47.8,-200.6,9.8,,,,fb79098,023_cluster_eco.rst
 cluster-eco-23b,2026-12-26,prec_cluster,ECO stage (every signal net routed again; own extraction at slow),-53.6,-662.0,-23.6,,0,,bed1c96,023_cluster_eco.rst
 cluster-eco-fix-23,2026-12-26,prec_cluster,ECO fix stage (own extraction; worst of six sessions; no revision written by make),-52.75,-449.1,-0.76,,0,,bed1c96,023_cluster_eco.rst
+node-route-24,2026-12-27,prec_node,final (sign-off; rebuilt from committed files on a new machine),9.4,0.0,4.0,0,0,6800.2,dcff571,024_rebuild_views.rst
+cluster-cts-24,2026-12-27,prec_cluster,clock tree (repaired; rebuilt from synthesis on a new machine),-35.0,-395.4,14.4,,,,b3bd9dd,024_rebuild_views.rst
+cluster-grt-24,2026-12-27,prec_cluster,global route (hook's last reading; the flow's report reads -53.37 ps),-7.0,-13.4,11.0,0,,,b3bd9dd,024_rebuild_views.rst

@@ -42,9 +42,17 @@ ps at fast on one scan pair and setup at -52.75 ps at SS on the chain hop
 from node 2 to node 3, whose 116.3 ps of top wire the node revision's
 views no longer cover (the base nodes' views read +11.4 ps there). The
 stage wrote no final database, so the top's ECO revision has no sign-off
-run yet (run record 023). `signoff run --release` reads SIGNOFF FAIL on
+run yet (run record 023). Of the chain hop's loss on the revision's
+views, about 24.5 ps was the view writer's: the hand-off views carried
+the node's 10 fF output load in every output arc, which they now leave
+out (`make handoff-view-check`, run record 024). Run 024 rebuilt the node
+on a new machine with run 012's figures again, and the top from
+synthesis, which did not repeat run 022 (global route -7.0 ps setup and
++11.0 ps hold in the flow's repair, against -44.7 and +8.4 ps); its route
+did not end within the run. `signoff run --release` reads SIGNOFF FAIL on
 the node, the node's ECO revision and the top, each on the items of its
-pending rows; release 1.0 is not declared. Every miss of the levels is listed in `signoff/pending`.
+pending rows; release 1.0 is not declared. Every miss of the levels is
+listed in `signoff/pending`.
 Closure changes to the RTL go in `rtl/` with their reason (the
 specification, section 8).
 
