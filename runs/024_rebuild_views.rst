@@ -76,9 +76,19 @@ Node ECO revision
 parasitics of the rebuilt base, beside the top's rebuild. The ECO stage
 changed the same instances as run 022 (498 added, 91 resized, 15
 Vt-swapped, no register, none removed) and read, before its route,
-setup +20.8 ps and hold +14.1 ps. No port driver was resized.
+setup +20.8 ps and hold +14.1 ps. No port driver was resized. The route
+of all 56,340 signal nets ran five passes (10,163, 620, 339, 4, 0
+violations; about 2 h 30 min on four threads beside the top's tree, global
+route and detailed route and a CI trial), the 1,027 clock wires went in
+fixed and none differs from the base, and the stage's own extraction
+reads setup -17.2 ps and hold +0.8 ps at its corners, as in run 022
+(604 instances changed, 1.08% of 56,097 by the stage's count).
 
-(to be completed)
+The fix stage started at 04:05 and ends with the session, so the
+revision's views were not written in this run, and the chain hop was not
+timed on corrected revision views. Expected from the arcs above, not
+measured: the hop's 32.1 ps on the revision's clock-to-output arc falls
+to about the 7.6 ps of the node's own output path.
 
 Top rebuild
 ===========
@@ -112,8 +122,16 @@ reads -53.37 ps (TNS -1,555.2 ps) at slow, led by
 ``u_symbol_buffer/write_half_q`` into the high symbol SRAM; how its
 figure and the hook's last reading of -7.0 ps differ was not read.
 
-The detailed route started at 02:59 and was still in its first pass when
-the run was recorded; it ends with the session.
+The detailed route started at 02:59 on eight threads; its first pass
+left 18,268 violations (run 022: 18,668), and the route ends with the
+session.
+
+.. image:: prec_cluster_grt_024.png
+
+The picture is run 024's top after global route: cells of the top (grey)
+in the strip, spine and channels, the four nodes (blue) and the symbol
+SRAMs (orange), drawn by ``scripts/picture`` from
+``5_1_grt.odb``.
 
 Other changes
 =============
@@ -127,5 +145,10 @@ Other changes
 Not run
 =======
 
-* The top's ECO on the corrected node revision views: the top's base was
-  still being rebuilt.
+* The node ECO's fix stage to its end, the revision's views (now without
+  the output load), its sign-off run and the chain hop on those views.
+* The top's detailed route and everything after it: the final report,
+  sign-off, flat timing, the hand-off set and the top's ECO on the
+  corrected revision views.
+* The top's ECO of run 023's settings (least delay 11 ps at fast, mend
+  aimed 2 ps past zero, sessions after the transition repair).

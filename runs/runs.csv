@@ -72,3 +72,4 @@ cluster-eco-fix-23,2026-12-26,prec_cluster,ECO fix stage (own extraction; worst 
 node-route-24,2026-12-27,prec_node,final (sign-off; rebuilt from committed files on a new machine),9.4,0.0,4.0,0,0,6800.2,dcff571,024_rebuild_views.rst
 cluster-cts-24,2026-12-27,prec_cluster,clock tree (repaired; rebuilt from synthesis on a new machine),-35.0,-395.4,14.4,,,,b3bd9dd,024_rebuild_views.rst
 cluster-grt-24,2026-12-27,prec_cluster,global route (hook's last reading; the flow's report reads -53.37 ps),-7.0,-13.4,11.0,0,,,b3bd9dd,024_rebuild_views.rst
+node-eco-24,2026-12-27,prec_node,ECO stage (every signal net routed again; own extraction; fix stage not finished in the run),-17.2,,0.8,,0,,b3bd9dd,024_rebuild_views.rst
