@@ -539,9 +539,11 @@ views read +11.4 ps: node 2's clock-to-output arc on ``chain_out_data``
 read 32.1 ps later and node 3's setup arc on ``chain_in_data`` 19.4 ps
 longer, while the top's three link buffers take 116.3 ps against the 30
 ps of wire that the node budgets of section 5 give between two nodes
-(run 023). Of the 32.1 ps, about 24.5 ps was the view writer's: the
-revision's views carried the node's 10 fF output load in every output
-arc (section 2). The node's own output path grew by 7.6 ps (run 024).
+(run 023). The node's own output path grew by 7.6 ps; the other 24.5
+ps match the 10 fF output load that the revision's views carried in
+every output arc (section 2), a share inferred from the base node's
+views, since the revision's views without the load have not been
+written yet (run 024).
 
 11. Open Items
 ==============

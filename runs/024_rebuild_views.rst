@@ -54,7 +54,9 @@ node's 10 fF stand-in for the top's load in every output arc, on top of
 the load that the top itself puts there. Run 023's node revision views
 read ``chain_out_data[5]`` 32.1 ps later than the base views; its own
 output path had grown by 7.6 ps, and the rest, about 24.5 ps at the
-top's load, is this.
+top's load, matches this; the revision's views without the load were
+not written in this run, so that share is inferred from the base's, not
+measured.
 
 Fix (commit 53d4cc7): ``handoff.tcl`` takes ``set_load`` lines out of the
 view's constraints too. ``make handoff-view-check`` (commit 750ac4d,

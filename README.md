@@ -42,10 +42,11 @@ ps at fast on one scan pair and setup at -52.75 ps at SS on the chain hop
 from node 2 to node 3, whose 116.3 ps of top wire the node revision's
 views no longer cover (the base nodes' views read +11.4 ps there). The
 stage wrote no final database, so the top's ECO revision has no sign-off
-run yet (run record 023). Of the chain hop's loss on the revision's
-views, about 24.5 ps was the view writer's: the hand-off views carried
-the node's 10 fF output load in every output arc, which they now leave
-out (`make handoff-view-check`, run record 024). Run 024 rebuilt the node
+run yet (run record 023). About 24.5 ps of the chain hop's loss on the
+revision's views match the view writer's fault found in run 024: the
+hand-off views carried the node's 10 fF output load in every output arc,
+which they now leave out (`make handoff-view-check`); the revision's
+corrected views have not been written yet (run record 024). Run 024 rebuilt the node
 on a new machine with run 012's figures again, and the top from
 synthesis, which did not repeat run 022 (global route -7.0 ps setup and
 +11.0 ps hold in the flow's repair, against -44.7 and +8.4 ps); its route
