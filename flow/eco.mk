@@ -2,8 +2,8 @@
 # eco.mk   ECO revision and hand-off targets
 # ---------------------------------------------------------------------
 
-# Included by the Makefile after cluster.mk. The ECO runs on four threads
-# beside the closure runs.
+# Included by the Makefile after cluster.mk. Views and reports run on
+# four threads beside the closure runs.
 ECO_CORES := 4
 
 # ---------------------------------------------------------------------
@@ -46,10 +46,15 @@ NODE_ECO_SPEF       ?= build/signoff/prec_node/parasitics
 NODE_ECO_NEEDS      ?= $(NODE_FINAL)
 NODE_ECO_CONFIG     := flow/eco/prec_node.mk
 NODE_ECO_FIX_CONFIG := flow/eco/prec_node_fix.mk
-NODE_ECO_SETTINGS   := NUM_CORES=$(ECO_CORES) DONT_USE_CELLS=$(DONT_USE) NODE_ECO_BASE=$(NODE_ECO_BASE)
+# The node's ECO routes every signal net of the node again. On four
+# threads beside the top's rebuild its route took about 2 h 30 min (run
+# 024), too long to finish both stages in one session, so it runs on
+# eight.
+NODE_ECO_CORES      := 8
+NODE_ECO_SETTINGS   := NUM_CORES=$(NODE_ECO_CORES) DONT_USE_CELLS=$(DONT_USE) NODE_ECO_BASE=$(NODE_ECO_BASE)
 NODE_ECO_ORFS        = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
                        DESIGN_CONFIG=$(NODE_ECO_CONFIG) WORK_HOME=$(NODE_ECO_WORK) \
-                       NUM_CORES=$(ECO_CORES) 'DONT_USE_CELLS=$(DONT_USE)' \
+                       NUM_CORES=$(NODE_ECO_CORES) 'DONT_USE_CELLS=$(DONT_USE)' \
                        'VERILOG_FILES=$(NODE_RTL)'
 NODE_ECO_FIX_ORFS    = $(subst DESIGN_CONFIG=$(NODE_ECO_CONFIG),DESIGN_CONFIG=$(NODE_ECO_FIX_CONFIG),$(NODE_ECO_ORFS))
 
