@@ -124,3 +124,15 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators -digits 1
+
+# The flow writes its global route report (5_global_route.rpt,
+# report_metrics) before it calls this hook, and its own repair is off, so
+# that report reads the route before any repair: in run 024 it read
+# -53.37 ps where the hook's last reading was -7.0 ps. The figures after
+# the hook go in a report of their own, with the worst path of each kind.
+set repaired $::env(REPORTS_DIR)/5_1_grt_repaired.rpt
+report_worst_slack -max -digits 1 > $repaired
+report_tns -digits 1 >> $repaired
+report_worst_slack -min -digits 1 >> $repaired
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $repaired
+report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $repaired
