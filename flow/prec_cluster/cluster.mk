@@ -142,8 +142,8 @@ $(CLUSTER_CTS): $(CLUSTER_STAMPS)/cts
 # Global route and its repair
 $(CLUSTER_STAMPS)/grt: $(CLUSTER_CTS) FORCE
 	$(call stamp,$^ $(CLUSTER_VIEW_LIBS) $(CLUSTER_CONFIG) $(CLUSTER_BACKEND) $(CLUSTER_ROUTE) flow/scripts/pin_tracks.tcl \
-	  flow/prec_cluster/grt_repair.tcl flow/prec_cluster/grt_hold.tcl flow/prec_cluster/shift_hold.tcl flow/scripts/gate_library.awk \
-	  constraints/prec_cluster_shift.sdc,$(CLUSTER_SETTINGS))
+	  flow/prec_cluster/grt_repair.tcl flow/prec_cluster/grt_hold.tcl flow/prec_cluster/shift_hold.tcl flow/scripts/gate_libraries.tcl \
+	  flow/scripts/gate_library.awk constraints/prec_cluster_shift.sdc,$(CLUSTER_SETTINGS))
 
 $(CLUSTER_GRT): $(CLUSTER_STAMPS)/grt
 	$(CLUSTER_ROUTE_ORFS) do-5_1_grt

@@ -139,37 +139,17 @@ proc strip_spare_hold {aim} {
 # scenes calls for at each buffer's least delay there, where its func
 # setup slack at slow leaves room for them at their greatest delay. Up to
 # run 021 the child session left the registers behind clock gates
-# untimed (gate_libraries below), and the AXI inputs and the AXI reset
+# untimed (gate_libraries, sourced below), and the AXI inputs and the AXI reset
 # synchronizer took their needs from func and from sign-off's figures
 # instead; those stand-ins are gone.
-# The platform's clock gates carry the rising edge from CLK to GCLK only
-# in an arc without a condition, beside two conditional arcs for the
-# falling edge. OpenSTA takes it as their default and disables it once a
-# condition holds by case analysis: with SE at 1 in shift, no rising edge
-# passed a gate, and the child session left every register behind one
-# untimed, the AXI registers and the AXI reset synchronizer among them
-# (the same blind spot read in flat timing, 41,912 endpoints on run 021).
 # The child session reads copies of the libraries with clock gates, the
-# conditions taken off the gates' GCLK groups (flow/scripts/
-# gate_library.awk); the list keeps its order and every other library.
-proc gate_libraries {libraries folder} {
-  file mkdir $folder
-  set list {}
-  foreach library $libraries {
-    set reader [expr {[string match *.gz $library] ? "gzip -dc" : "cat"}]
-    if {[catch {exec {*}$reader $library | grep -c clock_gating_integrated_cell} count]} { set count 0 }
-    if {$count > 0} {
-      set copy [file join $folder [file rootname [file tail $library]][expr {[string match *.gz $library] ? "" : [file extension $library]}]]
-      if {[catch {exec {*}$reader $library | awk -v name=$library -f flow/scripts/gate_library.awk > $copy 2> $copy.log}]} {
-        utl::error FLW 891 "Clock gates of $library: [string trim [read [set channel [open $copy.log]]]][close $channel]"
-      }
-      utl::info FLW 890 [string trim [read [set channel [open $copy.log]]]][close $channel]
-      set library $copy
-    }
-    lappend list $library
-  }
-  return $list
-}
+# conditions taken off the gates' GCLK groups: with SE at 1 in shift, no
+# rising edge passed a gate, and the child session left every register
+# behind one untimed, the AXI registers and the AXI reset synchronizer
+# among them (the same blind spot read in flat timing, 41,912 endpoints
+# on run 021). flow/scripts/gate_libraries.tcl holds the procedure and
+# its reason.
+source flow/scripts/gate_libraries.tcl
 
 proc shift_hold_needs {tag aim port_aim} {
   set odb $::env(RESULTS_DIR)/5_1_grt_shift.odb

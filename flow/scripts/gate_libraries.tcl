@@ -10,7 +10,8 @@
 # session reads copies of the libraries with clock gates, the conditions
 # taken off the gates' GCLK groups (gate_library.awk beside this file);
 # the list keeps its order and every other library. The top's shift view
-# at global route (grt_hold.tcl) holds the same procedure.
+# at global route (grt_hold.tcl), the ECO's hold needs and the hand-off
+# views source it.
 proc gate_libraries {libraries folder} {
   file mkdir $folder
   set list {}
