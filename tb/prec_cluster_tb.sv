@@ -1537,11 +1537,16 @@ module prec_cluster_tb;
       for (int node = 0; node < NODES; node++) begin
         int length;
         int sram;
-        length = (node == 3) ? 5 : 3;
+        length = (node == 3) ? 8 : 3;
 
         // SRAM and gap change from round to round, so that the first rows
-        // of the bursts meet the passes' SRAM reads in different phases
-        sram = (round + round / 4 + node) % 4;
+        // of the bursts meet the passes' SRAM reads in different phases.
+        // Node 3 keeps one SRAM for four rounds, and a round of 4 gaps and
+        // 17 rows moves its first row one cycle on against the reads, so
+        // some burst meets the read of its last row's SRAM while its load
+        // register is free.
+        if (node == 3) sram = (round / 4 + node) % 4;
+        else sram = (round + round / 4 + node) % 4;
         u_chl.longest_wait = 0;
         for (int k = 0; k < length; k++) begin
           logic [319:0] data;
