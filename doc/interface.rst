@@ -318,10 +318,11 @@ own registers in the top, an output can run up to 17 subcarriers ahead of
 one that is held (18 ahead of a held ``xout3``, which has a second slice),
 and DONE counts a subcarrier once every node has handed it to those
 registers. A node whose load register is free takes a channel row at once.
-Rows reach nodes 0 to 2 through the two-entry port register and node 3
-through a second two-entry slice beside it. After 24 cycles in which no row
-is taken, the next three rows offered back to back for one of nodes 0 to 2,
-or the next five for node 3, are each taken in the cycle they are offered.
+Rows reach nodes 0 to 2 through the two-entry port register. Rows for
+node 3 pass the same register and then a link with a register at each end
+and five credits. After 24 cycles in which no row is taken, the next three
+rows offered back to back for one of nodes 0 to 2, or the next eight for
+node 3, are each taken in the cycle they are offered.
 
 Sums and errors leave on the links in stream order, one for each
 (subcarrier, iteration), tagged with its slot, iteration and epoch. Words
