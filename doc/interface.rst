@@ -392,7 +392,9 @@ port valid and ready outputs, so a port and the logic behind it always
 agree. Every ready and valid output is low in every cycle in which its
 domain's reset is asserted. In the core domain that is the registered copy,
 so the outputs are low from the third core cycle after ``rst_n`` is asserted
-and may rise no earlier than the third core cycle after it is released.
+and may rise no earlier than the third core cycle after it is released. Each
+``xoutN_last`` reads low from the fourth core cycle after the release
+until that output's first beat.
 
 =============  ==========================================  ====================
 Reset          Clears                                      Minimum length

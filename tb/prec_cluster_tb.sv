@@ -742,6 +742,29 @@ module prec_cluster_tb;
     err_in_moved <= err_in_valid && err_in_ready;
   end
 
+  // xoutN_last after a core reset
+  // The check starts four cycles after the reset window, by which time
+  // every slice on the way, xout3's second slice included, has taken the
+  // node's cleared value.
+  int               reset_age = 4;
+  logic [NODES-1:0] before_first_beat = '0;
+
+  always @(negedge clk) begin
+    if (core_in_reset) begin
+      reset_age = 0;
+      before_first_beat = '1;
+    end else if (reset_age < 4) begin
+      reset_age++;
+    end
+    for (int node = 0; node < NODES; node++) begin
+      if (xout_valid[node]) before_first_beat[node] = 1'b0;
+      if (armed && reset_age >= 4 && before_first_beat[node] && xout_last[node] !== 1'b0) begin
+        fail($sformatf("%s: xout%0d_last high at cycle %0d, before the output's first beat after a core reset",
+                       test_name, node, cycle));
+      end
+    end
+  end
+
   // Role outputs that must stay low, and the divider's phase
   logic phase_before = 1'b0;
   always @(negedge clk) begin
