@@ -50,7 +50,13 @@ corrected views have not been written yet (run record 024). Run 024 rebuilt the 
 on a new machine with run 012's figures again, and the top from
 synthesis, which did not repeat run 022 (global route -7.0 ps setup and
 +11.0 ps hold in the flow's repair, against -44.7 and +8.4 ps); its route
-did not end within the run. `signoff run --release` reads SIGNOFF FAIL on
+did not end within the run. Run 025 rebuilt the node once more on a slower
+machine (238 min) with the same figures and sign-off verdict, placed the
+top with run 024's figure again (+42.2 ps after repair), found that
+the top's global route report is written before the repair hook runs (so
+its -53.37 ps was the unrepaired route), and gave the bench two checks
+that catch mutants 9 and 95; the other survivors are argued in run record
+025. `signoff run --release` reads SIGNOFF FAIL on
 the node, the node's ECO revision and the top, each on the items of its
 pending rows; release 1.0 is not declared. Every miss of the levels is
 listed in `signoff/pending`.
@@ -80,7 +86,7 @@ measured so far, with the run that made it.
 | Flat timing across the hierarchy | met | func slow setup -33.8 ps (78 endpoints, the top's input paths, and node 3's part at -11.1 ps), hold -11.3 ps at slow and -9.5 ps at fast (scan neighbour pairs); shift times every register behind the clock gates now (0 unconstrained) and misses hold by the same pairs; listed | `make flat-timing`, run 022 |
 | Scan shift, every chain | passes | node 8 chains (run 007), top 8 chains of 3,385 to 3,390 flops (run 022) | `make node-scan-shift`, `make cluster-scan-shift` |
 | Coverage | 90% lines and branches | cluster 100% / 99.5%, node 100% / 99.1% (in CI) | sign-off coverage check |
-| Mutants | 26 of 30, 14 of 20 | passed at both levels; cluster 28 of 30 and 19 of 20 on the RTL of commit 53f273d | sign-off mutants check |
+| Mutants | 26 of 30, 14 of 20 | passed at both levels; cluster 29 of 30 and 18 of 20, node 30 of 30 and 18 of 20; survivors 8, 98, 106 (cluster) and 91, 93 (node) cannot change a cluster output under legal inputs (run record 025) | sign-off mutants check, run 025 |
 | ECO revision (10 ps hold, 140 ps transition) | met | node: the ECO stage and a repair after its route (`make node-eco`), clock wires fixed for both routes, changed 604 and then 20 instances (no register added, none removed; sign-off's count 1.17% against 5%); sign-off reads SIGNOFF OPEN, 27 groups passed, frozen and slack among them (setup +15.2 ps at SS, hold +9.2 ps at FF); open under pending rows are the frozen base tree's port skew, clock pin slew and 8 pins over 0.14 ns (six of them clock pins); the project's frozen check passes (clock wires equal the base); ECO forecast 1 endpoint (node, run 012) and 16 (top, run 022, 0.03%) below the need; top: ECO stage changed 1,363 instances (1,262 added, 83 resized, 18 Vt-swapped, 2.52%), the repair after its route 205 more (0.37%), both routes clean, no clock wire moved; its own timing left hold -0.76 ps at FF on one scan pair and setup -52.75 ps at SS on the chain hop, so no revision was written and none is signed off | runs 012, 022, 023 |
 
 ## Layout of the repository
