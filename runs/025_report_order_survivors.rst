@@ -162,8 +162,18 @@ Node ECO threads
 The node's ECO stages now run on eight threads (``NODE_ECO_CORES``,
 commit 7837796). On four, beside the top's rebuild, the route of every
 signal net took about 2 h 30 min in run 024, and the fix stage did not
-end within the session. The change was not run here: the node's
-sign-off ended too late in the session for the ECO stage and its route.
+end within the session. The ECO stage was started on eight threads once
+the node's sign-off had written its parasitics, to read whether its
+repair repeats at the new thread count. It does::
+
+    port drivers resized to their recorded drive: 0
+    worst slack max 20.8
+    worst slack min 14.1
+    changes: added 498 resized 91 vt_swapped 15 moved 0 removed 0 registers_added 0
+
+These are run 024's figures on four threads. Its route of every signal
+net was still running when the session's runs had to end, so the
+revision, its views and its sign-off were not made.
 
 Top placement
 =============
@@ -185,7 +195,7 @@ four nodes (blue) and the symbol SRAMs (orange).
 Not run
 =======
 
-* The node's ECO revision, its corrected views, the chain hop on them
-  and its sign-off.
+* The node's ECO route and fix stage, the revision's corrected views,
+  the chain hop on them and its sign-off.
 * The top beyond placement: the tree, routing, sign-off and flat timing.
 * Flat timing, the hand-off set, the top's ECO and the release bars.
