@@ -6,8 +6,10 @@ FLOW_HOME  ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 SHELL      := /bin/bash
 
-# Runs repeat exactly only at a fixed thread count.
-NUM_CORES := 6
+# Runs repeat exactly only at a fixed thread count. The node's stages run
+# on eight threads, the top's on six.
+NUM_CORES  := 6
+NODE_CORES := 8
 
 # The platform sets DONT_USE_CELLS with '=', so it is given here. DFFHQx4
 # has no scan twin, so synthesis must map to DFFHQN.
@@ -45,10 +47,10 @@ NODE_LOGS    := $(NODE_WORK)/logs/asap7/prec_node/base
 NODE_STAMPS  := $(NODE_WORK)/stamps
 NODE_RTL      = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("designs/prec_node.json"))["files"]))')
 
-NODE_SETTINGS := NUM_CORES=$(NUM_CORES) DONT_USE_CELLS=$(DONT_USE)
+NODE_SETTINGS := NUM_CORES=$(NODE_CORES) DONT_USE_CELLS=$(DONT_USE)
 NODE_ORFS      = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
                  DESIGN_CONFIG=$(NODE_CONFIG) WORK_HOME=$(NODE_WORK) \
-                 NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)' \
+                 NUM_CORES=$(NODE_CORES) 'DONT_USE_CELLS=$(DONT_USE)' \
                  'VERILOG_FILES=$(NODE_RTL)'
 
 NODE_SYNTH     := $(NODE_RESULTS)/1_synth.odb

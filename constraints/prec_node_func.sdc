@@ -37,9 +37,10 @@ set_load 10 [all_outputs]
 # ---------------------------------------------------------------------
 
 # Inputs come from a register in the neighbour (node or spine), outputs go
-# to one. Driver side 250 ps, wire 30 ps, receiver side 633 ps:
+# to one. Driver side 250 ps, wire 30 ps, receiver side 663 ps. An
+# output delay holds the wire and the receiver:
 #   input delay  = 250 + 30         = 280
-#   output delay = 943 - 30 - 250   = 663
+#   output delay = 943 - 250        = 693
 # Scan ports sit between lockup latches, which open at the falling edge:
 #   scan_in      = 943 / 2 + 150    = 622
 #   scan_out     = SI pin setup and input buffer, 150
@@ -47,7 +48,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 
 set input_max    280
-set output_max   663
+set output_max   693
 set scan_in_max  622
 set scan_out_max 150
 

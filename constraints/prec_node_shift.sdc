@@ -43,7 +43,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_shift]
 
 set input_max    280
-set output_max   663
+set output_max   693
 set scan_in_max  5150
 set scan_out_max 150
 

@@ -369,11 +369,11 @@ its tracks for the bundles.
 ---------------------
 
 A path between levels is split as 250 ps inside the driving level, 30 ps of
-wire between the partitions and the rest (633 ps) inside the receiving level.
+wire between the partitions and the rest (663 ps) inside the receiving level.
 A node input therefore arrives 280 ps after the clock, and a node output
-leaves 663 ps to its receiver. The chain hop, whose 20-bit add lies on the
-receiving side, and the broadcast, which is registered at both ends, fit this
-split. The scan input of a partition comes from the lockup latch of the
+has an output delay of 693 ps, which holds the wire and the receiver. The
+chain hop, whose 20-bit add lies on the receiving side, and the broadcast,
+which is registered at both ends, fit this split. The scan input of a partition comes from the lockup latch of the
 previous segment, which opens at the falling edge, and is budgeted at half a
 period plus 150 ps.
 

@@ -56,8 +56,8 @@ reason = "scan flops, chains and lockup latches are added by the flow after synt
 # ---------------------------------------------------------------------
 
 # A node port path is 250 ps in the driving level, 30 ps of wire and the
-# rest in the receiving level, so inputs arrive at 280 ps and outputs
-# leave 663 ps to the receiver. scan_in comes from a lockup latch that
+# rest in the receiving level, so inputs arrive at 280 ps and an output
+# delay of 693 ps holds the wire and the receiver. scan_in comes from a lockup latch that
 # opens at the falling edge.
 [[timing.port]]
 name    = "*"
@@ -74,22 +74,22 @@ input_ns  = [0.0, 0.280]
 
 [[timing.port]]
 name      = "done_*"
-output_ns = [0.0, 0.663]
+output_ns = [0.0, 0.693]
 
 [[timing.port]]
 name      = "chain_*"
 input_ns  = [0.0, 0.280]
-output_ns = [0.0, 0.663]
+output_ns = [0.0, 0.693]
 
 [[timing.port]]
 name      = "chl_*"
 input_ns  = [0.0, 0.280]
-output_ns = [0.0, 0.663]
+output_ns = [0.0, 0.693]
 
 [[timing.port]]
 name      = "xout_*"
 input_ns  = [0.0, 0.280]
-output_ns = [0.0, 0.663]
+output_ns = [0.0, 0.693]
 
 [[timing.port]]
 name      = "rst_n"

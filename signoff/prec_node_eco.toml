@@ -115,22 +115,22 @@ input_ns  = [0.0, 0.280]
 
 [[timing.port]]
 name      = "done_*"
-output_ns = [0.0, 0.663]
+output_ns = [0.0, 0.693]
 
 [[timing.port]]
 name      = "chain_*"
 input_ns  = [0.0, 0.280]
-output_ns = [0.0, 0.663]
+output_ns = [0.0, 0.693]
 
 [[timing.port]]
 name      = "chl_*"
 input_ns  = [0.0, 0.280]
-output_ns = [0.0, 0.663]
+output_ns = [0.0, 0.693]
 
 [[timing.port]]
 name      = "xout_*"
 input_ns  = [0.0, 0.280]
-output_ns = [0.0, 0.663]
+output_ns = [0.0, 0.693]
 
 [[timing.port]]
 name      = "rst_n"
