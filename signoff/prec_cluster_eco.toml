@@ -145,8 +145,8 @@ reason = "scan flops, chains, lockup latches and scan output registers are added
 
 [[allow]]
 what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "lockup latches at the end of the top's scan segments, clocked on the falling edge"
+names  = ["scan_lockup_*", "scan_cross_lockup_*"]
+reason = "lockup latches at the end of the top's scan segments and where a top chain passes between clk_axi and clk_core (scan_reorder.tcl), transparent while their clock is low"
 
 [[allow]]
 what   = "constant_output"
