@@ -260,18 +260,31 @@ flat-timing-eco:
 flat-gate-test:
 	bash scripts/flat_timing/cases.sh
 
-# Utilization, SLVT share and hold-buffer area of each level
-NODE_AREA_ODB    ?= $(NODE_RESULTS)/6_final.odb
-CLUSTER_AREA_ODB ?= $(CLUSTER_RESULTS)/6_final.odb
+# Utilization, SLVT share and hold-buffer area of each level and
+# revision. The hold buffers of every repair count, the ECO's among them.
+NODE_AREA_ODB        ?= $(NODE_RESULTS)/6_final.odb
+CLUSTER_AREA_ODB     ?= $(CLUSTER_RESULTS)/6_final.odb
+NODE_ECO_AREA_ODB    ?= $(NODE_ECO_RESULTS)/6_final.odb
+CLUSTER_ECO_AREA_ODB ?= $(CLUSTER_ECO_RESULTS)/6_final.odb
 
+.PHONY: node-area cluster-area node-eco-area cluster-eco-area
 node-area:
 	bash scripts/area_report/run.sh $(NODE_AREA_ODB) build/reports/node_area.tsv
 
-# The top's hook after global routing adds shift hold buffers of its own
-# names (grt_hold.tcl), which count as hold buffers too.
 cluster-area:
-	bash scripts/area_report/run.sh $(CLUSTER_AREA_ODB) build/reports/cluster_area.tsv \
-	  --hold-names '^(hold[0-9]+|shift_hold_[0-9]+_[0-9]+)$$'
+	bash scripts/area_report/run.sh $(CLUSTER_AREA_ODB) build/reports/cluster_area.tsv
+
+node-eco-area:
+	bash scripts/area_report/run.sh $(NODE_ECO_AREA_ODB) build/reports/node_eco_area.tsv
+
+cluster-eco-area:
+	bash scripts/area_report/run.sh $(CLUSTER_ECO_AREA_ODB) build/reports/cluster_eco_area.tsv
+
+# The hold-buffer names of every repair, and the refusals, on crafted
+# databases
+.PHONY: area-cases
+area-cases:
+	bash scripts/area_report/cases.sh
 
 # ---------------------------------------------------------------------
 # Scan shift simulation
@@ -382,7 +395,7 @@ model-test:
 	python3 -m pytest -q model
 
 # cluster.mk adds its own checks to CLUSTER_CI.
-ci: model-test fourstate scan-proof-test view-derate-test wire-type-test port-drive-test flat-gate-test signoff-sources node-ci $(CLUSTER_CI)
+ci: model-test fourstate scan-proof-test view-derate-test wire-type-test port-drive-test flat-gate-test area-cases signoff-sources node-ci $(CLUSTER_CI)
 
 # Every level from a clean checkout to GDS, the full sign-off run of each
 # base, both revisions (each ECO reads its base's sign-off parasitics),
@@ -397,7 +410,8 @@ signoff: ci node-final cluster-final
 	            "signoff run signoff/prec_node_eco.toml --record" \
 	            "signoff run signoff/prec_cluster_eco.toml --record" \
 	            "$(MAKE) node-scan-shift" "$(MAKE) cluster-scan-shift" \
-	            "$(MAKE) node-area" "$(MAKE) cluster-area" "$(MAKE) flat-timing" \
+	            "$(MAKE) node-area" "$(MAKE) cluster-area" \
+	            "$(MAKE) node-eco-area" "$(MAKE) cluster-eco-area" "$(MAKE) flat-timing" \
 	            "$(MAKE) node-eco-frozen" "$(MAKE) cluster-eco-frozen" "$(MAKE) flat-timing-eco" \
 	            "$(MAKE) scan-proof" "$(MAKE) handoff-view-check"; do \
 	  echo "== $$step"; $$step || { echo "FAILED: $$step"; status=1; }; \

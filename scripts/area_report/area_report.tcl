@@ -142,7 +142,7 @@ foreach inst [$block getInsts] {
         set slvt_area [expr {$slvt_area + $size}]
     }
 
-    # Hold buffers keep the name that repair_timing -hold gives them.
+    # Hold buffers keep the names that their repair gives them.
     set base [lindex [split [$inst getName] /] end]
     if {[regexp -- $::env(AREA_HOLD_NAMES) $base]} {
         if {[$master isCore] && [regexp {^(BUF|HB)} $name]} {

@@ -20,7 +20,8 @@ usage() {
 usage: run.sh DATABASE REPORT_TSV [options]
   --slvt-limit PCT     highest SLVT share of the standard cells, default 25
   --hold-limit PCT     hold-buffer share of standard-cell area to stay under, default 10
-  --hold-names REGEXP  instance names of hold buffers, default ^hold[0-9]+$
+  --hold-names REGEXP  instance names of hold buffers, default every name
+                       that the flow's and the ECO stages' hold repair give
 EOF
   fail "$*"
 }
@@ -32,7 +33,9 @@ shift 2
 
 slvt_limit=25
 hold_limit=10
-hold_names='^hold[0-9]+$'
+# repair_timing names its buffers holdN, the top's shift hold repair
+# shift_hold_N_K, and the ECO stages eco_hold_* and eco_fix_hold_*.
+hold_names='^(hold[0-9]+|shift_hold_[0-9]+_[0-9]+|eco_hold_[0-9]+(_[0-9]+)?|eco_fix_hold_[0-9]+(_[0-9]+)?)$'
 while [ $# -gt 0 ]; do
   [ $# -ge 2 ] || usage "option $1 needs a value"
   case $1 in
