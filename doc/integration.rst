@@ -393,8 +393,8 @@ sum crosses three links on the way down and the error three on the way
 back. One cycle a link therefore gives 19 cycles at the head, over the
 budget of 14. The sequencer waits for the error, so a late error costs
 throughput, never data, and the second backward pass of a group waits 48
-cycles after its forward pass, so the loop costs no throughput until the
-links add more than five cycles. A word whose tag is not the one
+cycles after its forward pass, so the loop costs no throughput while each
+link adds at most four cycles. A word whose tag is not the one
 expected next stops the chain until every chip is aborted, so the link
 controller must pass words and their tags unchanged and in order.
 

@@ -173,7 +173,8 @@ Offset   Name        Bits    Access   Function
 
 Every register resets to 0 on ``rst_axi_n``, except ITER, which resets to 1,
 and CHAIN, which resets to 3 (a single chip). STATUS and DONE are core
-domain state and reset on ``rst_n``.
+domain state and reset on ``rst_n``. A write to STATUS or DONE gets OKAY
+and changes nothing.
 
 3.1 Start, stop and shadow copies
 ---------------------------------
@@ -198,11 +199,13 @@ writes ``enable`` again.
 
 A write of 1 to ``abort`` while ``enable`` is low (also in the same write
 that clears it) discards every slot in flight, the pairing FIFOs, the
-held link words, the symbol buffer and every node's pending output. The
+held link words, the symbol buffer, every node's pending output and the
+top's output registers. The
 abort takes 16 core cycles, during which every valid and ready output of the
 core domain is low. The cluster is then stopped and drained, and
 ``tag_error`` and ``link_stall`` are cleared. An abort written while
-``enable`` is high is ignored. Channel rows in the SRAMs and the registers
+``enable`` is high is ignored. The abort acts only in a write that leaves
+``enable`` at 0. Channel rows in the SRAMs and the registers
 are kept, but a channel row in flight toward a node when the abort reaches it
 can be lost, so rows are loaded after an abort has completed. Every
 chip of a chain must be aborted before any of them starts again.
@@ -214,8 +217,9 @@ Addresses are word aligned, and any other address gets SLVERR. A write
 takes effect when both its address and data handshakes have completed. The slave takes a write address and write data only together,
 and holds a new write until the previous response has been taken. A read
 and a write that complete in the same ``clk_axi`` cycle are both performed,
-and the read returns the value before the write. Byte strobes select the
-bytes written; a field is changed only where its byte is strobed.
+and the read returns the value before the write. A read returns the values
+as they stand at its address handshake. Byte strobes select the bytes
+written, and a field is changed only where its byte is strobed.
 
 4. Data
 =======
@@ -290,7 +294,8 @@ The CHAIN register sets the role. A head takes no upstream sum and holds
 ``chain_out_valid`` and ``err_in_ready`` low, and forms the error. Every
 chip that is not the tail forwards the error that arrives on ``err_in``
 upstream on ``err_out`` (unless it is the head) and to its own nodes. A
-single chip is both head and tail.
+single chip is both head and tail. A chip that is not busy holds
+``chain_in_ready`` and ``err_in_ready`` low.
 
 Only the tail reads target symbols. A chip that is not the tail accepts
 symbols and discards them, one in every cycle in which one is offered, and
@@ -317,15 +322,18 @@ registers. Up to 16 subcarriers are in flight. Because each output has its
 own registers in the top, an output can run up to 17 subcarriers ahead of
 one that is held (18 ahead of a held ``xout3``, which has a second slice),
 and DONE counts a subcarrier once every node has handed it to those
-registers. A node whose load register is free takes a channel row at once.
+registers. A slot is drained once every node has handed its final state to
+the top's output registers, so ``busy`` can fall while those registers
+still hold it. A node whose load register is free takes a channel row at once.
 Rows reach nodes 0 to 2 through the two-entry port register. Rows for
 node 3 pass the same register and then a link with a register at each end
 and five credits. After 24 cycles in which no row is taken, the next three
 rows offered back to back for one of nodes 0 to 2, or the next eight for
 node 3, are each taken in the cycle they are offered.
 
-Sums and errors leave on the links in stream order, one for each
-(subcarrier, iteration), tagged with its slot, iteration and epoch. Words
+Sums and errors leave on the links group by group, within a group
+iteration by iteration, and within an iteration in stream order, one for
+each (subcarrier, iteration), tagged with its slot, iteration and epoch. Words
 arriving on ``chain_in`` and ``err_in`` must carry the tag that is expected
 next. A word whose tag differs completes its handshake but is discarded,
 ``tag_error`` is set, ready stays low, and the chain stays stopped until
@@ -339,7 +347,9 @@ waiting.
 Counted from the cycle in which node 0's chain register holds its partial
 sum, the error reaches every node's error buffer after the number of cycles
 below, with no stall and links of zero cycles. Each cycle that a link adds
-lengthens the head's loop by six.
+lengthens the head's loop by six. A head keeps full rate while each error is
+taken on ``err_in`` at most 31 cycles after the ``chain_out`` handshake of
+its sum.
 
 =============  ======
 Role           Cycles
@@ -356,7 +366,8 @@ from ``chain_in`` to ``err_out``. ``chain_out`` follows node 0's chain
 register by 4 cycles, and the error reaches the nodes 2 cycles after the
 cycle in which the ``err_in`` register or the tail's error register holds it
 (3 cycles after the ``err_in`` handshake). The 16 quiet cycles of an abort
-start within 4 core cycles of the AXI write's completion.
+are the third to the eighteenth core cycles after the edge at which the
+write's handshake completes.
 
 5.4 Requests that meet
 ----------------------
@@ -413,7 +424,7 @@ synchronized resets are asserted. Its gate is then held open, so
 reset ends, ``clk_axi`` rises on every second core edge, and
 ``clk_axi_phase`` is high in the core cycle before each rise. Channel rows
 and symbols in the SRAMs are not cleared by reset, but the symbol buffer is
-emptied. A channel row in flight toward a node when a core reset reaches it
+emptied. A core reset ends an abort in progress. A channel row in flight toward a node when a core reset reaches it
 can be lost, as at an abort, so rows are loaded again after a core reset
 that met a load.
 

@@ -242,7 +242,7 @@ The head's loop is 13 cycles and the tail's 10. Each chip adds one cycle on
 the way down because ``chain_in`` is added to the waiting local sum ahead of
 the sum register, not after a port register of its own. The second backward
 pass of a group waits 48 cycles after the forward pass of its slot, so the
-loop costs no throughput unless the links add more than five cycles.
+loop costs no throughput while each link adds at most four cycles.
 
 5. Clocks, Resets and Modes
 ===========================
@@ -360,8 +360,8 @@ edge below their nodes, channel load and symbols on the west edge, and
 AXI4-Lite, clock, resets and scan on the north edge of the west leg.
 
 The top's power grid has M1 and M2 rails and M5 straps for its own cells,
-M8 and M9 straps of 1.6 um every 21.6 um over the whole L with the supply
-pins on M9, M7 straps that tie each node's M6 pins up to M8, and M5 straps
+M8 and M9 straps of 2 um with 1.2 um between them, a pair every 6.4 um,
+over the whole L with the supply pins on M9, M7 straps that tie each node's M6 pins up to M8, and M5 straps
 over the symbol SRAMs. The spine has no power straps below M8, which keeps
 its tracks for the bundles.
 
