@@ -376,13 +376,18 @@ signoff-sources:
 fourstate:
 	bash scripts/fourstate/run.sh
 
+# AXI reset release against clk_axi (Icarus)
+.PHONY: axi-release
+axi-release:
+	bash scripts/axi_release/run.sh
+
 # Reference model
 .PHONY: model-test
 model-test:
 	python3 -m pytest -q model
 
 # cluster.mk adds its own checks to CLUSTER_CI.
-ci: model-test fourstate scan-proof-test view-derate-test wire-type-test port-drive-test flat-gate-test signoff-sources node-ci $(CLUSTER_CI)
+ci: model-test fourstate axi-release scan-proof-test view-derate-test wire-type-test port-drive-test flat-gate-test signoff-sources node-ci $(CLUSTER_CI)
 
 # Every level from a clean checkout to GDS, the full sign-off run of each
 # base, both revisions (each ECO reads its base's sign-off parasitics),

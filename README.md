@@ -100,7 +100,7 @@ measured so far, with the run that made it.
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS settings and hooks by level: synthesis, scan, floorplan, power grid, placement, clock tree, routing |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations; `*.limits.toml` are the specification's locked limits |
-| `scripts/` | the project's own checks: floorplan targets, four-state reset simulation, scan shift simulation, flat timing, area (utilization, SLVT share, hold buffers), ECO forecast, ECO frozen-object comparison, hand-off view comparison, notch pin table, bump table |
+| `scripts/` | the project's own checks: floorplan targets, four-state reset simulation, AXI reset release simulation, scan shift simulation, flat timing, area (utilization, SLVT share, hold buffers), ECO forecast, ECO frozen-object comparison, hand-off view comparison, notch pin table, bump table |
 | `doc/` | specification, interface, integration notes, notch pin table, design review record |
 | `runs/` | run table and run records |
 
@@ -121,8 +121,9 @@ cluster-scan-shift`) stands in for the stitch.
 ## Use
 
     make ci             # the test command: model tests, four-state reset
-                        # simulation, sign-off of sources, bench, mutants and
-                        # coverage at both levels, node flow through placement
+                        # and AXI reset release simulations, sign-off of
+                        # sources, bench, mutants and coverage at both
+                        # levels, node flow through placement
                         # with its floorplan and early checks, top synthesis
                         # with its early check
     make node-final     # node partition to GDS
@@ -146,11 +147,13 @@ The project's own checks have targets of their own: `node-scan-shift` and
 `node-area` and `cluster-area` (utilization, SLVT share, hold-buffer area),
 `flat-timing` (both levels' final netlists and parasitics in one sta
 session a mode and corner), `scan-proof` (the structure behind the func
-false path on the nodes' `scan_in` pins, on both final netlists) and
-`fourstate`. Each is seen to fail on a bad input, as its script's options
-show; `scan-proof-test` runs the scan proof on crafted bad netlists,
-libraries and constraints in CI, and `view-derate-test`,
-`wire-type-test`, `flat-gate-test` and `port-drive-test` run the views'
+false path on the nodes' `scan_in` pins, on both final netlists),
+`fourstate` and `axi-release` (the AXI block's reset release against the
+divided clock, with port delays at the bus master). Each is seen to fail
+on a bad input, as its script's options show; `scan-proof-test` runs the
+scan proof on crafted bad netlists, libraries and constraints in CI, and
+`view-derate-test`, `wire-type-test`, `flat-gate-test` and
+`port-drive-test` run the views'
 derate correction, the ECO routes' clock wire rewrite, the clock gate
 library copy and the ECO stages' output port drive rule on crafted inputs
 there too. `node-eco-frozen` compares the node's ECO revision with its
