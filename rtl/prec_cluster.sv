@@ -86,6 +86,7 @@ module prec_cluster (
     logic core_reset_n;
     logic axi_reset_n;
     logic axi_reset_core_n;
+    logic axi_reset_divider_n;
 
     // Each unit, port slice and node branch registers the synchronized core
     // reset once more for itself, so the gates on the port handshakes are
@@ -97,7 +98,7 @@ module prec_cluster (
         .reset_out_n (core_reset_n)
     );
 
-    // The divider needs the AXI reset on the core clock as well
+    // rst_axi_n has this one synchronizer
     prec_reset_sync u_axi_reset_core_sync (
         .clk         (clk),
         .scan_mode   (scan_mode),
@@ -105,18 +106,26 @@ module prec_cluster (
         .reset_out_n (axi_reset_core_n)
     );
 
+    // The AXI block's reset is re-timed on clk_axi from the clk copy, not
+    // taken from the pin. Its release then comes two clk_axi rises after
+    // the divider has started, so the block never runs a 943 ps cycle.
     prec_reset_sync u_axi_reset_sync (
         .clk         (clk_axi),
         .scan_mode   (scan_mode),
-        .reset_in_n  (rst_axi_n),
+        .reset_in_n  (axi_reset_core_n),
         .reset_out_n (axi_reset_n)
     );
+
+    // The divider sees the AXI reset asserted only once both copies are,
+    // so its gate opens after the AXI block has entered reset and closes
+    // before the block leaves it.
+    assign axi_reset_divider_n = axi_reset_core_n | axi_reset_n;
 
     prec_clock_divider u_clock_divider (
         .clk           (clk),
         .scan_mode     (scan_mode),
         .core_reset_n  (core_reset_n),
-        .axi_reset_n   (axi_reset_core_n),
+        .axi_reset_n   (axi_reset_divider_n),
         .clk_axi       (clk_axi),
         .clk_axi_phase (clk_axi_phase)
     );
