@@ -127,9 +127,10 @@ set_output_delay {*}$axi_outside -min 0   [get_ports axi_* -filter "direction ==
 # Resets
 # ---------------------------------------------------------------------
 
-# Both resets are asynchronous pins taken through two-flop synchronizers,
-# so they are bounded to one core period into the first stages and have
-# no hold check.
+# Each reset pin enters one two-flop synchronizer on clk_core, so it is
+# bounded to one core period into its first stage and has no hold check.
+# The AXI block's synchronizer on clk_axi takes the clk_core copy of
+# rst_axi_n, an ordinary path between the two clocks.
 set reset_pins [get_ports {rst_n rst_axi_n}]
 set_max_delay 943 -ignore_clock_latency -from $reset_pins
 # Hold is meaningless on an asynchronous pin; the synchronizer resolves it.

@@ -131,7 +131,7 @@ lib  = { slow = "$node_eco/views/prec_node_slow.lib", typical = "$node_eco/views
 scheme = "reset"
 from   = ["rst_n", "rst_axi_n"]
 modes  = ["func"]
-reason = "both resets are outside pins, taken through two-flop synchronizers on assertion and release"
+reason = "each reset pin enters one two-flop synchronizer on clk_core, on assertion and release. The AXI block's reset is re-timed on clk_axi, a clock generated from clk_core, from the clk_core copy of rst_axi_n, so the block leaves reset only once clk_axi divides"
 
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
