@@ -65,10 +65,11 @@ module prec_cluster_tb;
   end
 
   // Cycles in which each synchronized reset is asserted for certain: three
-  // core cycles after the pin for the core, and up to two clk_axi cycles
-  // after it for the AXI domain, whose synchronizer may run on clk_axi.
+  // core cycles after the pin for the core, and six for the AXI domain,
+  // whose reset passes the core clock's synchronizer and then two clk_axi
+  // stages.
   wire core_in_reset = !core_pin_history[2];
-  wire axi_in_reset  = !axi_pin_history[1] && !axi_pin_history[2] && !axi_pin_history[3];
+  wire axi_in_reset  = !axi_pin_history[3] && !axi_pin_history[4] && !axi_pin_history[5];
   wire abort_quiet   = cycle >= abort_from && cycle <= abort_to;
   wire quiet_core    = core_in_reset || abort_quiet;
 
