@@ -188,7 +188,10 @@ AXI4-Lite inputs are launched and outputs sampled on those edges.
 
 While both resets are asserted the phase register is held at 1 and the
 gate is open, so ``clk_axi`` runs at the core rate. When either reset ends,
-``clk_axi`` rises on every second core edge. A reset of one domain alone
+``clk_axi`` rises on every second core edge. ``rst_axi_n`` is synchronized
+once, on the core clock, and the AXI block's reset is taken from that copy
+by two ``clk_axi`` stages, so the block leaves reset two ``clk_axi`` rises
+after the divider has started. A reset of one domain alone
 leaves the phase running. In test mode (``scan_mode`` high) the gate is
 held open.
 
@@ -239,7 +242,8 @@ At power-up ``clk`` is started, both resets are asserted together for at
 least 8 core cycles and then released, in either order. Every valid and
 ready output of the core domain is low from the third core cycle after
 ``rst_n`` is asserted and may rise no earlier than the third core cycle
-after it is released. The AXI domain's outputs follow ``rst_axi_n`` alike.
+after it is released. The AXI domain's window, counted in ``clk_axi``
+rises, is given in the interface notes, section 6.
 Channel rows must be loaded again after a core reset that met a load, and
 every chip of a chain must be reset or aborted before any of them starts
 again.

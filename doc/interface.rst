@@ -405,7 +405,12 @@ domain's reset is asserted. In the core domain that is the registered copy,
 so the outputs are low from the third core cycle after ``rst_n`` is asserted
 and may rise no earlier than the third core cycle after it is released. Each
 ``xoutN_last`` reads low from the fourth core cycle after the release
-until that output's first beat.
+until that output's first beat. The AXI domain's reset is taken from the
+core clock's copy of ``rst_axi_n`` by two ``clk_axi`` stages. Its valid and
+ready outputs are low from the third ``clk_axi`` rise after ``rst_axi_n`` is
+asserted and may rise no earlier than the fourth ``clk_axi`` rise after it
+is released, or the fifth when ``rst_n`` is still asserted at the release,
+because ``clk_axi`` then runs at the core rate until the divider starts.
 
 =============  ==========================================  ====================
 Reset          Clears                                      Minimum length
@@ -418,9 +423,9 @@ both           everything, and the clock divider's phase   8 core cycles
 
 A reset of the AXI domain alone leaves the core, its shadow copies and the
 chain running. A reset of the core domain alone leaves the registers and
-``clk_axi`` running. The divider's toggle register is cleared only while both
-synchronized resets are asserted. Its gate is then held open, so
-``clk_axi`` runs at the core rate and clocks the AXI synchronizer. When either
+``clk_axi`` running. The divider's toggle register is cleared only while the core reset and
+both copies of the AXI reset are asserted. Its gate is then held open, so
+``clk_axi`` runs at the core rate and clocks the AXI block's reset stages. When either
 reset ends, ``clk_axi`` rises on every second core edge, and
 ``clk_axi_phase`` is high in the core cycle before each rise. Channel rows
 and symbols in the SRAMs are not cleared by reset, but the symbol buffer is
