@@ -74,7 +74,8 @@
       "+test=reset_axi",
       "+test=reset_sweep",
       "+test=registers",
-      "+test=review"
+      "+test=review",
+      "+test=abort_sweep"
     ]
   },
   "spec": "doc/plan.rst",

@@ -286,6 +286,7 @@ module prec_cluster_tb;
   int     done_since_reset = 0;
   int     session_counted = 0;
   logic [255:0] taken_symbols [MAX_POSITIONS];
+  longint symbol_cycle [MAX_POSITIONS];
   logic [262:0] err_in_words [MAX_LINKS];
   logic [255:0] carried[$];
   longint chain_in_cycle [MAX_LINKS];
@@ -293,6 +294,7 @@ module prec_cluster_tb;
   longint err_out_cycle [MAX_LINKS];
   longint err_in_cycle [MAX_LINKS];
   longint final_cycle [MAX_POSITIONS];
+  longint last_beat_cycle [NODES][MAX_POSITIONS];
   logic   session_open = 1'b0;
   logic   discard = 1'b0;
   int     wrong_tag_link = -1;
@@ -584,6 +586,7 @@ module prec_cluster_tb;
         index = beats_seen[node];
         position = index / 2;
         beats_seen[node]++;
+        if (index % 2 == 1) last_beat_cycle[node][position % MAX_POSITIONS] = when;
         if (discard) begin
         end else if (position < defer_below) begin
           received_beat[(position * 4 + node) * 2 + index % 2] = beat[127:0];
@@ -704,7 +707,7 @@ module prec_cluster_tb;
 
     while (u_sym.taken_words.size() > 0) begin
       taken_symbols[symbols_taken % MAX_POSITIONS] = u_sym.taken_words.pop_front();
-      void'(u_sym.taken_cycles.pop_front());
+      symbol_cycle[symbols_taken % MAX_POSITIONS] = u_sym.taken_cycles.pop_front();
       symbols_taken++;
     end
 
@@ -1180,9 +1183,19 @@ module prec_cluster_tb;
              || err_out_valid || xout_valid[0] || xout_valid[1] || xout_valid[2] || xout_valid[3]);
   endfunction
 
+  // Outcome of the last abort, for the abort sweep
+  int abort_alignment = 0;
+  int abort_excess = 0;
+  int abort_cleared = 0;
+
   // The emulated chips are aborted with the cluster, so their words go first
   task automatic abort_all();
     int id;
+    int left;
+    int left_three;
+    longint last_left;
+    longint written;
+    logic [31:0] value;
     discard = 1'b1;
     session_open = 1'b0;
     u_sym.flush();
@@ -1204,7 +1217,39 @@ module prec_cluster_tb;
       abort_to = cycle + 15;
     end
     while (cycle <= abort_to + 2) @(posedge clk);
-    done_since_reset += counted_beats() / 2 - session_counted;
+
+    // DONE counts a subcarrier once all four nodes have handed it over,
+    // also in the cycles before their abort command, so it may count one
+    // that the abort then cleared from the output registers. Every abort
+    // here is made with each xoutN_ready high. The nodes then hand over in
+    // the same cycles, so a subcarrier seen on xout0 to xout2 was handed
+    // over by node 3 too and is counted. A beat handed to an output's
+    // registers leaves in the next cycle (two for xout3), and a node hands
+    // over a beat at most every second cycle, so the abort clears at most
+    // one beat of each output. At most one subcarrier is then counted
+    // beyond those seen on all four outputs.
+    left = counted_beats() / 2;
+    left_three = beats_seen[0];
+    for (int node = 1; node < 3; node++) if (beats_seen[node] < left_three) left_three = beats_seen[node];
+    left_three = left_three / 2;
+    abort_cleared = left_three - left;
+    last_left = -1;
+    for (int node = 0; node < NODES; node++) begin
+      if (left > 0 && last_beat_cycle[node][(left - 1) % MAX_POSITIONS] > last_left)
+        last_left = last_beat_cycle[node][(left - 1) % MAX_POSITIONS];
+    end
+    // The master records the cycle in which it offers the write's last
+    // handshake, which completes at the clk_axi rise that ends the next one.
+    written = u_axi.write_cycle[id % 4096] + 1;
+    abort_alignment = (left > 0) ? int'(last_left - written) : -1000;
+    axi_read(DONE, value);
+    abort_excess = int'(value) - (done_since_reset + left - session_counted);
+    if (abort_excess < abort_cleared || abort_excess > 1) begin
+      fail($sformatf("%s: DONE reads %0d after an abort written in cycle %0d, expected %0d to %0d: %0d subcarriers left xout0 to xout2, %0d all four outputs, the last in cycle %0d",
+                     test_name, value, written, done_since_reset + left_three - session_counted,
+                     done_since_reset + left - session_counted + 1, left_three, left, last_left));
+    end
+    done_since_reset = int'(value);
     flush_links();
     excuse_sinks(1'b0);
     discard = 1'b0;
@@ -2029,9 +2074,79 @@ module prec_cluster_tb;
       fail($sformatf("%s: the word with a wrong tag never completed its handshake", test_name));
   endtask
 
+  // Symbols kept by a single chip stay in its buffer while it runs as a
+  // head, which takes and discards a symbol in every cycle in which one is
+  // offered. They are the first targets once the chip is a tail again.
+  task automatic check_kept_symbols(input int kept);
+    logic [255:0] kept_words[$];
+    logic [255:0] targets[$];
+    int first;
+    int discarded;
+    int taken_before;
+    longint limit;
+
+    // symbols kept by a single chip, offered back to back
+    first = symbols_taken;
+    for (int p = 0; p < kept; p++) u_sym.push(random_symbol());
+    limit = cycle + 4 * kept;
+    while (u_sym.pending() > 0 && cycle < limit) @(posedge clk);
+    wait_cycles(4);
+    if (u_sym.pending() != 0 || sym_ready !== logic'(kept < 128)) begin
+      fail($sformatf("%s: a single chip took %0d of %0d symbols with sym_ready %0b", test_name,
+                     kept - u_sym.pending(), kept, sym_ready));
+    end
+    for (int p = 0; p < kept; p++) kept_words.push_back(taken_symbols[(first + p) % MAX_POSITIONS]);
+
+    // a head, offered 200 symbols back to back about a dozen cycles after its start
+    configure(32'h1, 32'h1, 32'h1, 32'd24, 1'b0, 0, 4);
+    make_random_data(200);
+    u_sym.longest_wait = 0;
+    taken_before = u_sym.taken_count;
+    start_session(64, 200);
+    limit = cycle + 400;
+    while (u_sym.pending() > 0 && cycle < limit) @(posedge clk);
+    if (u_sym.taken_count - taken_before != 200 || u_sym.longest_wait != 0) begin
+      fail($sformatf("%s: a head with %0d symbols kept took %0d of 200 offered back to back, one waiting %0d cycles",
+                     test_name, kept, u_sym.taken_count - taken_before, u_sym.longest_wait));
+    end
+    wait_outputs(32, 20000);
+    stop_session($sformatf("as a head with %0d symbols kept", kept));
+
+    // A tail, offered symbols back to back from before its start. Those
+    // taken up to its first refusal were taken on the head's ready and are
+    // discarded. With 127 or more kept, the refusal comes two cycles after
+    // the start, long before the first output, and the kept symbols are
+    // then the first targets.
+    configure(32'h3, 32'h1, 32'h1, 32'd24, 1'b1, 0, 1);
+    make_random_data(40);
+    for (int p = 0; p < 40; p++) u_sym.push(symbols[p]);
+    carried.delete();
+    start_session(40, 0, 1'b1);
+    wait_cycles(40);
+    discarded = 1;
+    while (discarded < symbols_taken && symbol_cycle[discarded] == symbol_cycle[discarded - 1] + 1) discarded++;
+    if (discarded >= symbols_taken && u_sym.pending() == 0) begin
+      fail($sformatf("%s: a tail with %0d symbols kept refused no symbol by cycle %0d", test_name, kept, cycle));
+    end
+    foreach (kept_words[p]) targets.push_back(kept_words[p]);
+    for (int p = discarded; p < symbols_taken; p++) targets.push_back(taken_symbols[p]);
+    foreach (u_sym.words[p]) targets.push_back(u_sym.words[p]);
+    foreach (targets[p]) symbols[p] = targets[p];
+    compute_session(targets.size());
+    $display("%s: a tail with %0d symbols kept discarded %0d taken on the head's ready", test_name, kept,
+             discarded);
+    wait_outputs(targets.size() - targets.size() % 4, 20000);
+    stop_session($sformatf("as a tail after %0d symbols were kept", kept));
+    abort_all();
+  endtask
+
   task automatic run_review();
     logic [31:0] status;
     load_channel(0, 7);
+
+    // symbols kept by a full buffer and by one short of full, from power-up
+    check_kept_symbols(128);
+    check_kept_symbols(127);
 
     // abort in flight, written apart from the enable
     configure(32'h0, 32'h3, 32'h111, 32'd24, 1'b0, 1, 4);
@@ -2152,6 +2267,57 @@ module prec_cluster_tb;
     stop_session("after a start with symbols left from the previous run");
   endtask
 
+  // Aborts written in each of 40 cycles after three subcarriers have left
+  // all four outputs, while the fourth is handed over. The symbols' first
+  // cycle moves the passes one core cycle against clk_axi, so that each
+  // alignment of write and hand-off is met in both phases of clk_axi.
+  task automatic run_abort_sweep();
+    int tries [int];
+    int above [int];
+    int cleared;
+    int counted_above;
+    load_channel(0, 7);
+    cleared = 0;
+    counted_above = 0;
+    for (int offset = 0; offset < 40; offset++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        longint limit;
+        configure(32'h3, 32'h1, 32'h1, 32'd64, logic'(phase), 0, 1);
+        make_random_data(16);
+        start_session(16, 0);
+        for (int p = 0; p < 16; p++) u_sym.push(symbols[p], cycle + 1 + phase);
+        limit = cycle + 4000;
+        while (counted_beats() / 2 < 3 && cycle < limit) @(posedge clk);
+        wait_cycles(offset);
+        abort_all();
+        if (!tries.exists(abort_alignment)) begin
+          tries[abort_alignment] = 0;
+          above[abort_alignment] = 0;
+        end
+        tries[abort_alignment]++;
+        if (abort_excess > 0) above[abort_alignment]++;
+        if (abort_cleared > 0) cleared++;
+        if (abort_excess > 0) counted_above++;
+      end
+    end
+
+    // Cycles from the write to the last output of the last subcarrier out.
+    // The abort clears every beat that has not left xout3 by the second
+    // cycle after the write, so no later alignment is met.
+    for (int alignment = -4; alignment <= 2; alignment++) begin
+      if (tries.exists(alignment) && tries[alignment] >= 2)
+        $display("%s: alignment %0d, %0d aborts, DONE one above the outputs in %0d", test_name, alignment,
+                 tries[alignment], above[alignment]);
+      else
+        fail($sformatf("%s: fewer than two aborts met alignment %0d", test_name, alignment));
+    end
+
+    // hand-offs made after the write, seen on xout0 to xout2 only
+    $display("%s: %0d of 80 aborts cleared a subcarrier from xout3 alone, DONE counted one beyond the four outputs in %0d",
+             test_name, cleared, counted_above);
+    if (cleared < 2) fail($sformatf("%s: only %0d aborts cleared a subcarrier from xout3 alone", test_name, cleared));
+  endtask
+
   task automatic run_load_in_use();
     logic matched;
     int chosen;
@@ -2224,6 +2390,7 @@ module prec_cluster_tb;
       "reset_sweep": run_reset_sweep();
       "registers": run_registers();
       "review": run_review();
+      "abort_sweep": run_abort_sweep();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     expect_register(STATUS, 32'h0, "at the end of the run");
