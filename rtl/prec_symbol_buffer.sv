@@ -34,11 +34,15 @@ module prec_symbol_buffer (
     // Port register
     // ==================================================================
 
-    // Occupancy counts the port register's words too, so sym_ready falls
-    // once 128 symbols are held.
+    // Occupancy counts the port register's words too, so a tail's sym_ready
+    // falls once 128 symbols are held. Any other role takes a word in every
+    // cycle and discards it, whatever the SRAMs keep.
     logic         port_valid;
     logic         port_ready;
+    logic [256:0] port_word;
     logic [255:0] port_data;
+    logic         port_keep;
+    logic         port_discard;
     logic         accept_enable;
     logic         accept_if_push;
     logic         port_push;
@@ -47,8 +51,21 @@ module prec_symbol_buffer (
     logic [7:0]   occupancy_q;
     logic [7:0]   occupancy_next;
 
-    assign port_push = sym_valid & sym_ready;
-    assign port_drop = port_valid & ~tail;
+    // Each word carries the role under which the ready that took it was
+    // formed. After a start that makes the chip the tail, the words taken
+    // on a ready formed without the occupancy limit are still discarded,
+    // so that no more than 128 symbols are ever kept.
+    logic         ready_tail_q;
+
+    always_ff @(posedge clk) begin
+        ready_tail_q <= tail;
+    end
+
+    assign port_data    = port_word[255:0];
+    assign port_keep    = port_word[256];
+    assign port_discard = ~tail | ~port_keep;
+    assign port_push    = sym_valid & sym_ready;
+    assign port_drop    = port_valid & port_discard;
 
     // sym_valid arrives late, so both outcomes of a push are formed from
     // registered state and the push only selects between them, here for
@@ -68,8 +85,8 @@ module prec_symbol_buffer (
 
     assign occupancy_pushed = occupancy_held + 8'd1;
     assign occupancy_next   = port_push ? occupancy_pushed : occupancy_held;
-    assign accept_if_push   = occupancy_pushed < CAPACITY;
-    assign accept_enable    = occupancy_held < CAPACITY;
+    assign accept_if_push   = ~tail | (occupancy_pushed < CAPACITY);
+    assign accept_enable    = ~tail | (occupancy_held < CAPACITY);
 
     always_ff @(posedge clk) begin
         if (!rst_n || flush) begin
@@ -80,7 +97,7 @@ module prec_symbol_buffer (
     end
 
     prec_port_slice #(
-        .WIDTH (256)
+        .WIDTH (257)
     ) u_port_slice (
         .clk           (clk),
         .reset_in_n    (reset_in_n),
@@ -89,10 +106,10 @@ module prec_symbol_buffer (
         .accept_if_push(accept_if_push),
         .in_valid      (sym_valid),
         .in_ready      (sym_ready),
-        .in_data       (sym_data),
+        .in_data       ({ready_tail_q, sym_data}),
         .out_valid     (port_valid),
         .out_ready     (port_ready),
-        .out_data      (port_data)
+        .out_data      (port_word)
     );
 
     // ==================================================================
@@ -127,9 +144,9 @@ module prec_symbol_buffer (
     assign read_start  = tail & ~target_valid_q & ~read_first_q & ~read_second_q &
                          (stored_q > {6'd0, read_offset_q});
     assign reading     = read_start | read_first_q;
-    assign write_cycle = tail & port_valid & ~reading;
+    assign write_cycle = port_valid & ~port_discard & ~reading;
     assign write_done  = write_cycle & write_half_q;
-    assign port_ready  = write_done | ~tail;
+    assign port_ready  = write_done | port_discard;
 
     always_comb begin
         if (reading) begin
