@@ -315,6 +315,7 @@ module prec_sequencer (
     logic [3:0]  free_slot_q;
     logic [31:0] done_count_q;
     logic        release_slot;
+    logic        abort_last;
 
     always_comb begin
         release_slot = 1'b1;
@@ -323,13 +324,18 @@ module prec_sequencer (
         end
     end
 
+    // A node's done pulse reaches the masks three cycles after its hand-off,
+    // and a node can still hand over a beat in the first cycle of an abort.
+    // The masks and the release pointer therefore run on through the abort
+    // and clear in its last cycle, so that DONE counts those subcarriers.
+    assign abort_last = aborting_q & (abort_count_q == 4'd0);
+
     always_ff @(posedge clk) begin
-        if (!rst_n || aborting_q) begin
+        if (!rst_n || abort_last) begin
             for (int node = 0; node < 4; node++) begin
                 done_mask_q[node] <= 16'd0;
             end
-            free_slot_q    <= 4'd0;
-            slots_in_use_q <= 5'd0;
+            free_slot_q <= 4'd0;
         end else begin
             if (start_now) begin
                 free_slot_q <= 4'd0;
@@ -345,7 +351,13 @@ module prec_sequencer (
                     done_mask_q[node][node_done_slot[4*node +: 4]] <= 1'b1;
                 end
             end
+        end
+    end
 
+    always_ff @(posedge clk) begin
+        if (!rst_n || aborting_q) begin
+            slots_in_use_q <= 5'd0;
+        end else begin
             case ({issue & open_group, release_slot})
                 2'b10:   slots_in_use_q <= slots_in_use_q + 5'd4;
                 2'b01:   slots_in_use_q <= slots_in_use_q - 5'd1;
@@ -358,7 +370,7 @@ module prec_sequencer (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             done_count_q <= 32'd0;
-        end else if (release_slot && !aborting_q) begin
+        end else if (release_slot) begin
             done_count_q <= done_count_q + 32'd1;
         end
     end
