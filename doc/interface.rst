@@ -174,7 +174,9 @@ Offset   Name        Bits    Access   Function
 Every register resets to 0 on ``rst_axi_n``, except ITER, which resets to 1,
 and CHAIN, which resets to 3 (a single chip). STATUS and DONE are core
 domain state and reset on ``rst_n``. A write to STATUS or DONE gets OKAY
-and changes nothing.
+and changes nothing. DONE counts a subcarrier, and ``busy`` falls after the
+last slot, 3 core cycles after the last node hands that subcarrier to the
+output registers.
 
 3.1 Start, stop and shadow copies
 ---------------------------------
@@ -205,7 +207,9 @@ abort takes 16 core cycles, during which every valid and ready output of the
 core domain is low. The cluster is then stopped and drained, and
 ``tag_error`` and ``link_stall`` are cleared. An abort written while
 ``enable`` is high is ignored. The abort acts only in a write that leaves
-``enable`` at 0. Channel rows in the SRAMs and the registers
+``enable`` at 0. A subcarrier that every node has handed to the top's
+output registers is counted in DONE even when the abort clears it from
+those registers. Channel rows in the SRAMs and the registers
 are kept, but a channel row in flight toward a node when the abort reaches it
 can be lost, so rows are loaded after an abort has completed. Every
 chip of a chain must be aborted before any of them starts again.
@@ -214,7 +218,9 @@ chip of a chain must be aborted before any of them starts again.
 -------------------------
 
 Addresses are word aligned, and any other address gets SLVERR. A write
-takes effect when both its address and data handshakes have completed. The slave takes a write address and write data only together,
+takes effect when both its address and data handshakes have completed. A
+write to CTRL acts in the core from the core cycle after its handshake, so
+a start or a stop begins in that cycle. The slave takes a write address and write data only together,
 and holds a new write until the previous response has been taken. A read
 and a write that complete in the same ``clk_axi`` cycle are both performed,
 and the read returns the value before the write. A read returns the values
@@ -253,8 +259,8 @@ subcarriers from 0 at a start. Subcarrier p uses slot p mod 16 and subcarrier
 index n = p mod NSC, so the index restarts at 0 after NSC subcarriers.
 Subcarrier index n uses subband group n >> 3 of the channel store. Four
 consecutive stream positions form a group, which may span the end of an OFDM
-symbol. Symbols are targets in the order taken. After a reset or an abort the
-k-th symbol taken is the target of stream position k of the first start.
+symbol. Symbols are targets in the order kept. After a reset or an abort the k-th
+symbol kept is the target of stream position k of the first tail run.
 Symbols left in the buffer at a stop are the first targets after the next
 start (section 5.1).
 
@@ -300,12 +306,15 @@ single chip is both head and tail. A chip that is not busy holds
 Only the tail reads target symbols. A chip that is not the tail accepts
 symbols and discards them, one in every cycle in which one is offered, and
 issues subcarriers without waiting for them. The tail issues a group only
-once its four symbols are buffered. The symbol buffer holds 128 symbols,
-counting those in its port register, and ``sym_ready`` is low while it is
-full. It is a
-FIFO that only a reset or an abort empties, so symbols left at a stop are the
-first targets after the next start. Whether symbols are kept or discarded
-follows the role loaded at the last start. Because chips that are not the
+once its four symbols are buffered. In the tail the symbol buffer holds 128
+symbols, counting those in its port register, and ``sym_ready`` is low while
+it is full. A chip that is not the tail holds ``sym_ready`` high whatever
+the buffer keeps. The buffer is a FIFO that only a reset or an abort
+empties, so symbols left at a stop are the first targets of the next tail
+run. Whether symbols are kept or discarded follows the role loaded at the
+last start, except that symbols taken in the cycle of a start and the
+cycle after follow the previous role, so a start that makes the chip the
+tail discards them. Because chips that are not the
 tail issue without waiting for symbols, a chain whose tail runs short of
 symbols can only be stopped by an abort.
 
