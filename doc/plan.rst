@@ -260,7 +260,10 @@ Clock          Source                                        Period      Modes
 
 The divider is a clock gate whose enable toggles every core cycle, so
 ``clk_axi`` is a gated branch of the core tree. Both resets pass two-flop
-synchronizers, and every other register has a synchronous reset. The
+synchronizers on the core clock, and every other register has a synchronous
+reset. The AXI block's reset is taken from the synchronized ``rst_axi_n`` by
+two ``clk_axi`` stages, so the block leaves reset only once ``clk_axi``
+divides. The
 synchronized core reset is registered once more in each unit, each port
 slice and each node branch, because a single synchronizer cannot reach the
 ports on three edges of the die within a period. That copy resets its unit
