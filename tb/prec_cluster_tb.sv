@@ -783,6 +783,12 @@ module prec_cluster_tb;
         fail($sformatf("%s: clk_axi_phase did not alternate at cycle %0d", test_name, cycle));
       end
     end
+
+    // Eight cycles into a reset of both domains every synchronized copy is
+    // asserted, so the phase register is held at 1.
+    if (armed && both_low_history[7:0] == '1 && clk_axi_phase !== 1'b1) begin
+      fail($sformatf("%s: clk_axi_phase low at cycle %0d while both domains are in reset", test_name, cycle));
+    end
     phase_before = clk_axi_phase;
   end
 
