@@ -75,3 +75,4 @@ cluster-grt-24,2026-12-27,prec_cluster,global route (hook's last reading; the fl
 node-eco-24,2026-12-27,prec_node,ECO stage (every signal net routed again; own extraction; fix stage not finished in the run),-17.2,,0.8,,0,,b3bd9dd,024_rebuild_views.rst
 node-route-25,2026-12-27,prec_node,final (sign-off; rebuilt from committed files on a slower machine; 238 min),9.4,0.0,4.0,0,0,6800.2,92c14fd,025_report_order_survivors.rst
 cluster-place-25,2026-12-27,prec_cluster,detailed placement (rebuilt from synthesis; setup after repair as run 024),42.2,0.0,,,,,c4d44d3,025_report_order_survivors.rst
+node-route-26,2026-12-27,prec_node,final (sign-off; rebuilt with the 693 ps output budget on eight threads; 170 min),22.2,0.0,11.7,0,0,6796.7,4c9e9dc,026_closure_changes.rst

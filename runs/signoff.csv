@@ -16,18 +16,18 @@ prec_cluster,timed_endpoints,40857
 prec_cluster,wire_length_um,746104
 prec_node,bench_iteration_cycles,32
 prec_node,bench_round_trip_cycles,13
-prec_node,cell_area_um2,6800.24
+prec_node,cell_area_um2,6796.7
 prec_node,core_area_um2,21297.9
 prec_node,die_area_um2,21933.6
 prec_node,excepted_endpoints,0
 prec_node,exceptions,2
-prec_node,hold_slack_ns,0.003987
+prec_node,hold_slack_ns,0.011686
 prec_node,period_ns,0.943
-prec_node,power_mw,50.337
-prec_node,setup_slack_ns,0.009421
+prec_node,power_mw,50.5018
+prec_node,setup_slack_ns,0.022163
 prec_node,synth_cells,43121
 prec_node,timed_endpoints,21318
-prec_node,wire_length_um,301362
+prec_node,wire_length_um,305815
 prec_node_eco,bench_iteration_cycles,32
 prec_node_eco,bench_round_trip_cycles,13
 prec_node_eco,cell_area_um2,6849.2
