@@ -76,3 +76,7 @@ node-eco-24,2026-12-27,prec_node,ECO stage (every signal net routed again; own e
 node-route-25,2026-12-27,prec_node,final (sign-off; rebuilt from committed files on a slower machine; 238 min),9.4,0.0,4.0,0,0,6800.2,92c14fd,025_report_order_survivors.rst
 cluster-place-25,2026-12-27,prec_cluster,detailed placement (rebuilt from synthesis; setup after repair as run 024),42.2,0.0,,,,,c4d44d3,025_report_order_survivors.rst
 node-route-26,2026-12-27,prec_node,final (sign-off; rebuilt with the 693 ps output budget on eight threads; 170 min),22.2,0.0,11.7,0,0,6796.7,4c9e9dc,026_closure_changes.rst
+cluster-place-26,2026-12-27,prec_cluster,detailed placement (new RTL and node views; setup after repair),49.9,0.0,,,,,53c116a,026_closure_changes.rst
+cluster-cts-26,2026-12-27,prec_cluster,clock tree (repaired; worst endpoint u_axi_reset_sync/stage1_q SI during repair),-56.9,-1507.3,13.9,,,,53c116a,026_closure_changes.rst
+cluster-grt-26,2026-12-27,prec_cluster,global route (hook's first reading after repair_design; its repairs did not end in the run),-86.8,-3894.0,-15.3,0,,,53c116a,026_closure_changes.rst
+node-eco-26,2026-12-27,prec_node,ECO stage before its route (route ended after its first iteration),20.6,,14.0,,,,53c116a,026_closure_changes.rst

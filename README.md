@@ -13,81 +13,60 @@ project's own Tcl hooks.
 
 ![Routed node partition: routing metal M2 to M6 over the four channel SRAMs and the state store](runs/prec_node_routed.png)
 
-**Status: not signed off.** The node is routed to GDS and reads SIGNOFF
-OPEN, with only clocks open (port-register skew 62.3 ps and clock pin slew
-73.2 ps at TT, both at `u_control`), which three attempts have not closed
-(run record 012); run 018 rebuilt it from committed files with the same
-figures. The top was built again in run 022 from global placement on the
-node views that now carry the node's derates in their check arcs, with a
-shift view at global route that times the registers behind clock gates.
-Its full sign-off run (`--record`) reads SIGNOFF OPEN: setup -27.0 ps at
-SS on 29 input paths (`err_in_valid`, the chain sum's inputs and
-`sym_valid`; the views ask about 5% of the internal path more at the node
-inputs than before), hold -11.3 ps at SS and -9.5 ps at FF on scan
-neighbour pairs, port skew 59.6 ps on one register (run 021: 69.4 ps on
-14; met at FF), one clock pin at 72.9 ps and 25 pins over 0.2 ns on its
-new tree (run record 022). Flat timing now times every register behind a
-clock gate in shift (41,912 endpoints were untimed before) and reads func
-setup -33.8 ps, hold -11.3 ps at slow and -9.5 ps at fast. The node's ECO
-revision was made again with its clock wires fixed for the router: the
-project's frozen check passes (run 021's revision had moved 178 clock
-wires), and sign-off reads SIGNOFF OPEN with 27 groups passed, slack
-among them (setup +15.2 ps, hold +9.2 ps with 10 ps of uncertainty),
-with only the frozen base tree's clock items and 8 pins over 0.14 ns open
-(run record 022). The top's ECO was run for the first time in run 023,
-each mode and corner timed in a session of its own: it changed 1,363
-instances in its ECO stage and 205 in the repair after its route, both
-routes clean and no clock wire moved, but the repair left hold at -0.76
-ps at fast on one scan pair and setup at -52.75 ps at SS on the chain hop
-from node 2 to node 3, whose 116.3 ps of top wire the node revision's
-views no longer cover (the base nodes' views read +11.4 ps there). The
-stage wrote no final database, so the top's ECO revision has no sign-off
-run yet (run record 023). About 24.5 ps of the chain hop's loss on the
-revision's views match the view writer's fault found in run 024: the
-hand-off views carried the node's 10 fF output load in every output arc,
-which they now leave out (`make handoff-view-check`); the revision's
-corrected views have not been written yet (run record 024). Run 024 rebuilt the node
-on a new machine with run 012's figures again, and the top from
-synthesis, which did not repeat run 022 (global route -7.0 ps setup and
-+11.0 ps hold in the flow's repair, against -44.7 and +8.4 ps); its route
-did not end within the run. Run 025 rebuilt the node once more on a slower
-machine (238 min) with the same figures and sign-off verdict, placed the
-top with run 024's figure again (+42.2 ps after repair), found that
-the top's global route report is written before the repair hook runs (so
-its -53.37 ps was the unrepaired route), and gave the bench two checks
-that catch mutants 9 and 95; the other survivors are argued in run record
-025. `signoff run --release` reads SIGNOFF FAIL on
-the node, the node's ECO revision and the top, each on the items of its
-pending rows; release 1.0 is not declared. Every miss of the levels is
-listed in `signoff/pending`.
-Closure changes to the RTL go in `rtl/` with their reason (the
-specification, section 8).
+**Status: not signed off.** Run 026 made three closure changes in the
+top's RTL (the symbol buffer of a chip that is not the tail, DONE at an
+abort, and one synchronizer for `rst_axi_n`) and set the node's output
+delay to 693 ps. The node was rebuilt on the new budget and reads SIGNOFF
+OPEN with 27 groups passed and only clocks open: port-register skew 67.2
+ps at SS on 25 of 1,753 registers and clock pin slew 67.9 ps at TT on 5
+pins, which three attempts have not closed (run record 012). Setup is
++22.2 ps at SS and hold +11.7 ps at FF. The top has not been laid out or
+signed off on the current RTL: it was placed (setup +49.9 ps after repair)
+and taken through its tree (setup -56.9 ps, hold +13.9 ps) to a global
+route without overflow, whose repair had not ended when run 026 stopped.
+The worst setup endpoint of both stages is the scan input of the AXI
+block's first reset stage (`u_axi_reset_sync`), not yet read (run record
+026). Its last full sign-off (run 022, SIGNOFF OPEN, setup -27.0 ps at SS
+on input paths, hold -11.3 ps at SS and -9.5 ps at FF on scan neighbour
+pairs) and its flat timing were of the previous RTL and node budget, and
+the top's ECO revision has never been written (run record 023). The node's
+ECO revision was started from the new base (its repair added 444 instances
+and resized 81, setup +20.6 ps and hold +14.0 ps before its route) and not
+finished, so no revision of the current base is signed off. `signoff run
+--release` has not been run on the current design, and release 1.0 is not
+declared. The node base's misses are listed in `signoff/pending` with run
+026's figures; the rows of the top and of both revisions carry the figures
+of their last sign-off runs (run 022). Closure changes to the RTL go in
+`rtl/` with their reason (the specification, section 8).
 
 ## Targets and results
 
 The table gives each target of the specification against the figure
-measured so far, with the run that made it.
+measured so far, with the run that made it. Top figures of runs 022 and
+023 were measured on the RTL and node budget before run 026.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 943 ps | node: sign-off setup +9.4 ps at SS; top: sign-off setup -27.0 ps at SS (29 endpoints, all input paths: `err_in_valid`, the chain sum's inputs, `sym_valid`), on the derated node views, listed | runs 012, 022 |
-| Hold at FF | met | node +4.0 ps (6 ps wanted inside the node); top func and shift -9.5 ps at FF, -11.3 ps at SS and -2.3 ps at TT on scan neighbour pairs into SI, listed | runs 012, 022 |
+| Core clock, slow corner | 943 ps | node: sign-off setup +22.2 ps at SS with the 693 ps output delay; top (previous RTL): sign-off setup -27.0 ps at SS on 29 input paths (`err_in_valid`, the chain sum's inputs, `sym_valid`), listed | runs 026, 022 |
+| Hold at FF | met | node +11.7 ps; top (previous RTL) -9.5 ps at FF and -11.3 ps at SS on scan neighbour pairs into SI, listed | runs 026, 022 |
+| Node port budget | outputs 250 ps inside the driver | output delay 693 ps in both modes and both node configurations; met in the node base (setup +22.2 ps); flat timing across the levels not run on the current design | run 026 |
 | Throughput | 32 cycles a subcarrier-iteration | 32 | bench `workload`, sign-off bench check |
 | Round trip, head of four chips | at most 14 cycles | 13 (middle 12 and 11, tail 10, single 7) | bench `roles` runs |
-| Cells | about 124,000 | 43,121 a node and 34,171 top at synthesis (about 206,700) | runs 017 |
-| Partition utilization | 52% at start | node 52% at floorplan, 58.4% routed; the L 73.6% with macros | `make node-area`, `make cluster-area`, runs 007, 011 |
-| SLVT share | at most 25% of cells | node 1.71%, top 9.74% | `make node-area`, `make cluster-area`, runs 012, 022 |
-| Hold buffers | under 10% of cell area | node 9.95% (hold repaired with 25 ps); top 7.89% (8,201 buffers, shift hold buffers among them) | `make node-area`, `make cluster-area`, runs 012, 022 |
-| Spine wiring (review finding 6) | global route without overflow | no overflow; worst cut 669 nets at the notch corner | `make cluster-spine-cuts`, run 022 |
-| Port register skew | at most 5% of the period | node 62.3 ps on 27 of 1,753 registers against 47 ps, three attempts (listed); top 59.6 ps at SS and 50.3 ps at TT on 1 of 3,315, met at FF (listed) | runs 012, 022 |
-| Clock pin slew | 60 ps at TT | node 73.2 ps on 8 pins, listed; top 72.9 ps on 1 pin, listed | runs 012, 022 |
-| IR drop | node 1%, top 2% | node 0.70% VDD, 0.76% VSS; top 1.12% VDD, 1.28% VSS | runs 012, 022 |
-| DRC, LVS | clean | node clean (run 018); top LVS clean and DRC clean in the judged rules on the 367 of 1,833 windows that the deck runs (run 022, as in runs 018 to 021) | runs 018, 022 |
-| Flat timing across the hierarchy | met | func slow setup -33.8 ps (78 endpoints, the top's input paths, and node 3's part at -11.1 ps), hold -11.3 ps at slow and -9.5 ps at fast (scan neighbour pairs); shift times every register behind the clock gates now (0 unconstrained) and misses hold by the same pairs; listed | `make flat-timing`, run 022 |
-| Scan shift, every chain | passes | node 8 chains (run 007), top 8 chains of 3,385 to 3,390 flops (run 022) | `make node-scan-shift`, `make cluster-scan-shift` |
-| Coverage | 90% lines and branches | cluster 100% / 99.5%, node 100% / 99.1% (in CI) | sign-off coverage check |
-| Mutants | 26 of 30, 14 of 20 | passed at both levels; cluster 29 of 30 and 18 of 20, node 30 of 30 and 18 of 20; survivors 8, 98, 106 (cluster) and 91, 93 (node) cannot change a cluster output under legal inputs (run record 025) | sign-off mutants check, run 025 |
-| ECO revision (10 ps hold, 140 ps transition) | met | node: the ECO stage and a repair after its route (`make node-eco`), clock wires fixed for both routes, changed 604 and then 20 instances (no register added, none removed; sign-off's count 1.17% against 5%); sign-off reads SIGNOFF OPEN, 27 groups passed, frozen and slack among them (setup +15.2 ps at SS, hold +9.2 ps at FF); open under pending rows are the frozen base tree's port skew, clock pin slew and 8 pins over 0.14 ns (six of them clock pins); the project's frozen check passes (clock wires equal the base); ECO forecast 1 endpoint (node, run 012) and 16 (top, run 022, 0.03%) below the need; top: ECO stage changed 1,363 instances (1,262 added, 83 resized, 18 Vt-swapped, 2.52%), the repair after its route 205 more (0.37%), both routes clean, no clock wire moved; its own timing left hold -0.76 ps at FF on one scan pair and setup -52.75 ps at SS on the chain hop, so no revision was written and none is signed off | runs 012, 022, 023 |
+| Cells | about 124,000 | 43,121 a node and 34,171 top at synthesis (about 206,700) | run 017 |
+| Partition utilization | 52% at start | node 54.7% at placement, 59.8% routed; the L 73.6% with macros | `make node-area`, `make cluster-area`, runs 026, 011 |
+| SLVT share | at most 25% of cells | node 2.54%; top (previous RTL) 9.74% | `make node-area`, `make cluster-area`, runs 026, 022 |
+| Hold buffers | under 10% of cell area | node 9.32% (8,685 buffers); top (previous RTL) 7.89%; every repair's names are counted (`make area-cases`) | `make node-area`, `make cluster-area`, runs 026, 022 |
+| Spine wiring (review finding 6) | global route without overflow | no overflow; worst cut 669 nets at the notch corner (previous RTL) | `make cluster-spine-cuts`, run 022 |
+| Port register skew | at most 5% of the period | node 67.2 ps at SS on 25 of 1,753 registers against 47 ps, three attempts (listed); top (previous RTL) 59.6 ps at SS on 1 of 3,315, listed | runs 026, 022 |
+| Clock pin slew | 60 ps at TT | node 67.9 ps on 5 pins, listed; top (previous RTL) 72.9 ps on 1 pin, listed | runs 026, 022 |
+| IR drop | node 1%, top 2% | node 0.76% (worst supply); top (previous RTL) 1.12% VDD, 1.28% VSS | runs 026, 022 |
+| DRC, LVS | clean | node clean; top (previous RTL) LVS clean and DRC clean in the judged rules on the 367 of 1,833 windows that the deck runs | runs 026, 022 |
+| Flat timing across the hierarchy | met | not run on the current design; previous RTL: func slow setup -33.8 ps (the top's input paths, node 3's part at -11.1 ps under the old 663 ps output delay), hold -11.3 ps at slow and -9.5 ps at fast, listed | `make flat-timing`, run 022 |
+| Scan shift, every chain | passes | node 8 chains (run 007), top 8 chains (previous RTL, run 022); not run on run 026's netlists | `make node-scan-shift`, `make cluster-scan-shift` |
+| Coverage | 90% lines and branches | cluster 100% / 99.5%, node 100% / 99.1% | sign-off coverage check, run 026 |
+| Mutants | 26 of 30, 14 of 20 | cluster 29 of 30 and 18 of 20, node 30 of 30 and 18 of 20; survivors 8, 98, 107 (cluster) and 91, 93 (node) cannot change a cluster output under legal inputs (run records 025, 026) | sign-off mutants check, run 026 |
+| AXI reset release | no 943 ps `clk_axi` cycle once the AXI block is out of reset | 10 of 10 cases pass; the previous wiring fails 5 | `make axi-release`, run 026 |
+| ECO revision (10 ps hold, 140 ps transition) | met | node: node: the ECO stage on the run 026 base repaired 348 slew violations and 10 hold endpoints (444 added, 81 resized, no register; setup +20.6 ps and hold +14.0 ps before its route), its route not finished, so no revision of the current base exists; the previous base's revision read SIGNOFF OPEN with slack passed (run 022); top: the ECO of run 023 (previous RTL) changed 1,363 instances and then 205, both routes clean, but left hold -0.76 ps at FF and setup -52.75 ps at SS on the chain hop, so no revision was written and none is signed off | runs 026, 023 |
 
 ## Layout of the repository
 
@@ -121,11 +100,11 @@ cluster-scan-shift`) stands in for the stitch.
 ## Use
 
     make ci             # the test command: model tests, four-state reset
-                        # and AXI reset release simulations, sign-off of
-                        # sources, bench, mutants and coverage at both
-                        # levels, node flow through placement
-                        # with its floorplan and early checks, top synthesis
-                        # with its early check
+                        # and AXI reset release simulations, the checks'
+                        # crafted cases, sign-off of sources, bench, mutants
+                        # and coverage at both levels, node flow through
+                        # placement with its floorplan and early checks, top
+                        # synthesis with its early check
     make node-final     # node partition to GDS
     make cluster-final  # top to GDS on the node's views
     make signoff        # every level to GDS, the full sign-off run of each
@@ -144,7 +123,9 @@ cluster-scan-shift`) stands in for the stitch.
 
 The project's own checks have targets of their own: `node-scan-shift` and
 `cluster-scan-shift` (every chain of the final netlist shifted in Icarus),
-`node-area` and `cluster-area` (utilization, SLVT share, hold-buffer area),
+`node-area`, `cluster-area`, `node-eco-area` and `cluster-eco-area`
+(utilization, SLVT share and hold-buffer area of each level and revision,
+counting the hold buffers of every repair, the ECO stages' among them),
 `flat-timing` (both levels' final netlists and parasitics in one sta
 session a mode and corner), `scan-proof` (the structure behind the func
 false path on the nodes' `scan_in` pins, on both final netlists),
@@ -152,18 +133,18 @@ false path on the nodes' `scan_in` pins, on both final netlists),
 divided clock, with port delays at the bus master). Each is seen to fail
 on a bad input, as its script's options show; `scan-proof-test` runs the
 scan proof on crafted bad netlists, libraries and constraints in CI, and
-`view-derate-test`, `wire-type-test`, `flat-gate-test` and
-`port-drive-test` run the views'
-derate correction, the ECO routes' clock wire rewrite, the clock gate
-library copy and the ECO stages' output port drive rule on crafted inputs
-there too. `node-eco-frozen` compares the node's ECO revision with its
+`view-derate-test`, `wire-type-test`, `flat-gate-test`,
+`port-drive-test` and `area-cases` run the views' derate correction, the
+ECO routes' clock wire rewrite, the clock gate library copy, the ECO
+stages' output port drive rule and the area check's hold-buffer names on
+crafted inputs there too. `node-eco-frozen` compares the node's ECO revision with its
 base: outline, macros, pins, supply wires, clock cells, nets and wires;
 `cluster-eco-frozen` does the same for the top; `handoff-view-check`
 compares the node base's hand-off Liberty views with the views that the
-top was built on, which must be equal (they were not before run 024, and
-the check fails on that output); and `flat-timing-eco`
-times both ECO revisions flat with the ECO constraints (neither has run
-yet: the top's revision does not exist, run record 023).
+top was built on, which must be equal (the check fails on the views
+written before run 024); and `flat-timing-eco` times both ECO revisions
+flat with the ECO constraints (not run yet, because the top's revision
+does not exist).
 
 `build/` is where every result goes; it may be a link to a cache folder.
 A stage is redone when the content of its inputs changes.
