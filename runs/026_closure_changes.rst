@@ -185,8 +185,11 @@ global route overflow            0 (run 024)         0
 The tree stage inserted 6,838 hold buffers. Its setup repair ended on
 ``u_axi_reset_sync/stage1_q`` SI at -52.9 ps with its 20 ps margin, the
 first stage of the AXI block's reset stages, which now takes the core
-copy of the reset and sits in a scan chain; the path was not read in this
-run. Global route has no overflow. The flow's report before
+copy of the reset and sits in a scan chain. An OpenSTA session on
+``4_cts.odb`` with ``4_cts.sdc``, the slow views and placement parasitics
+reads that SI from the lockup latch ``scan_cross_lockup_0`` at +51.6 ps
+and the core copy's release into its D at +522.0 ps. The repair's
+-52.9 ps was not reconciled with this reading in the run. Global route has no overflow. The flow's report before
 any repair reads -87.3 ps (TNS -3,801.7 ps), and the hook's first reading
 after ``repair_design`` -86.8 ps setup and -15.3 ps hold, with the same SI
 endpoint worst::
@@ -213,8 +216,9 @@ Not run
   route, the final database, its sign-off, flat timing across the levels
   (the chain hop on the 693 ps budget), scan shift and the top's
   gate-level runs.
-* The path into ``u_axi_reset_sync/stage1_q`` SI, the worst setup
-  endpoint of the top's tree and global route stages.
+* Why the flow's repair reads the path into ``u_axi_reset_sync/stage1_q``
+  SI at -52.9 ps (tree) and -86.8 ps (global route) while a plain
+  OpenSTA session on the tree's database reads +51.6 ps.
 * Both ECO revisions: the node's ECO stage was ended in its route, and the
   top's needs a routed top. The ECO latch list (item 4) and the revisions'
   area (item 6) have therefore not been run on a revision.

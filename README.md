@@ -24,9 +24,9 @@ pins, which three attempts have not closed (run record 012). Setup is
 signed off on the current RTL: it was placed (setup +49.9 ps after repair)
 and taken through its tree (setup -56.9 ps, hold +13.9 ps) to a global
 route without overflow, whose repair had not ended when run 026 stopped.
-The worst setup endpoint of both stages is the scan input of the AXI
-block's first reset stage (`u_axi_reset_sync`), not yet read (run record
-026). Its last full sign-off (run 022, SIGNOFF OPEN, setup -27.0 ps at SS
+The worst setup endpoint of both stages' repair is the scan input of the
+AXI block's first reset stage (`u_axi_reset_sync`), which a plain OpenSTA
+session on the tree's database reads at +51.6 ps (run record 026). Its last full sign-off (run 022, SIGNOFF OPEN, setup -27.0 ps at SS
 on input paths, hold -11.3 ps at SS and -9.5 ps at FF on scan neighbour
 pairs) and its flat timing were of the previous RTL and node budget, and
 the top's ECO revision has never been written (run record 023). The node's
