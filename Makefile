@@ -399,8 +399,29 @@ axi-release:
 model-test:
 	python3 -m pytest -q model
 
+# The quick checks run first. Then each level's source groups of sign-off
+# and the early layout checks (node-ci, then CLUSTER_CI, which reads the
+# node's placement) run side by side, each into a log of its own that is
+# printed when all three have ended; the target fails if any of them did.
 # cluster.mk adds its own checks to CLUSTER_CI.
-ci: model-test fourstate axi-release scan-proof-test view-derate-test wire-type-test port-drive-test flat-gate-test area-cases signoff-sources node-ci $(CLUSTER_CI)
+CI_CHECKS := model-test fourstate axi-release scan-proof-test view-derate-test wire-type-test \
+             port-drive-test flat-gate-test area-cases
+CI_LOGS   := build/ci
+
+.PHONY: ci-checks
+ci-checks: $(CI_CHECKS)
+
+ci: ci-checks
+	@mkdir -p $(CI_LOGS)
+	@signoff run signoff/prec_node.toml --only lock,design,bench,mutants,coverage > $(CI_LOGS)/node_sources.log 2>&1 & node=$$!; \
+	signoff run signoff/prec_cluster.toml --only lock,design,bench,mutants,coverage > $(CI_LOGS)/cluster_sources.log 2>&1 & cluster=$$!; \
+	$(MAKE) --no-print-directory node-ci $(CLUSTER_CI) > $(CI_LOGS)/levels.log 2>&1 & levels=$$!; \
+	failed=; \
+	wait $$node || failed="$$failed node_sources"; \
+	wait $$cluster || failed="$$failed cluster_sources"; \
+	wait $$levels || failed="$$failed levels"; \
+	for log in node_sources cluster_sources levels; do echo "== $$log"; cat $(CI_LOGS)/$$log.log; done; \
+	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi
 
 # Every level from a clean checkout to GDS, the full sign-off run of each
 # base, both revisions (each ECO reads its base's sign-off parasitics),
