@@ -80,3 +80,7 @@ cluster-place-26,2026-12-27,prec_cluster,detailed placement (new RTL and node vi
 cluster-cts-26,2026-12-27,prec_cluster,clock tree (repaired; worst endpoint u_axi_reset_sync/stage1_q SI during repair),-56.9,-1507.3,13.9,,,,53c116a,026_closure_changes.rst
 cluster-grt-26,2026-12-27,prec_cluster,global route (hook's first reading after repair_design; its repairs did not end in the run),-86.8,-3894.0,-15.3,0,,,53c116a,026_closure_changes.rst
 node-eco-26,2026-12-27,prec_node,ECO stage before its route (route ended after its first iteration),20.6,,14.0,,,,53c116a,026_closure_changes.rst
+cluster-grt-27,2026-12-28,prec_cluster,global route (hook's last reading; worst endpoint the lockup latch into u_axi_reset_sync/stage1_q SI),-86.8,-964.4,11.5,0,,,2b1ed73,027_top_route_node_eco.rst
+cluster-route-27,2026-12-28,prec_cluster,detailed route (ended in its fourth pass; 18750 2558 1809 violations),,,,,1809,,2b1ed73,027_top_route_node_eco.rst
+node-eco-27,2026-12-28,prec_node,ECO stage after its route (every signal net routed again; own extraction),23.2,0.0,2.8,,0,,2b1ed73,027_top_route_node_eco.rst
+node-eco-27f,2026-12-28,prec_node,ECO revision (fix stage on its own extraction; 10 nets routed again; sign-off),25.3,0.0,9.3,,0,6838.5,2b1ed73,027_top_route_node_eco.rst

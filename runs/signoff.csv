@@ -30,16 +30,16 @@ prec_node,timed_endpoints,21318
 prec_node,wire_length_um,305815
 prec_node_eco,bench_iteration_cycles,32
 prec_node_eco,bench_round_trip_cycles,13
-prec_node_eco,cell_area_um2,6849.2
+prec_node_eco,cell_area_um2,6838.46
 prec_node_eco,core_area_um2,21297.9
 prec_node_eco,die_area_um2,21933.6
-prec_node_eco,eco_changed_pct,1.17119
+prec_node_eco,eco_changed_pct,1.0143
 prec_node_eco,excepted_endpoints,0
 prec_node_eco,exceptions,2
-prec_node_eco,hold_slack_ns,0.009206
+prec_node_eco,hold_slack_ns,0.009285
 prec_node_eco,period_ns,0.943
-prec_node_eco,power_mw,50.3844
-prec_node_eco,setup_slack_ns,0.015156
+prec_node_eco,power_mw,50.5242
+prec_node_eco,setup_slack_ns,0.025259
 prec_node_eco,synth_cells,43121
 prec_node_eco,timed_endpoints,21318
-prec_node_eco,wire_length_um,299183
+prec_node_eco,wire_length_um,303605

@@ -20,24 +20,27 @@ delay to 693 ps. The node was rebuilt on the new budget and reads SIGNOFF
 OPEN with 27 groups passed and only clocks open: port-register skew 67.2
 ps at SS on 25 of 1,753 registers and clock pin slew 67.9 ps at TT on 5
 pins, which three attempts have not closed (run record 012). Setup is
-+22.2 ps at SS and hold +11.7 ps at FF. The top has not been laid out or
-signed off on the current RTL: it was placed (setup +49.9 ps after repair)
-and taken through its tree (setup -56.9 ps, hold +13.9 ps) to a global
-route without overflow, whose repair had not ended when run 026 stopped.
-The worst setup endpoint of both stages' repair is the scan input of the
-AXI block's first reset stage (`u_axi_reset_sync`), which a plain OpenSTA
-session on the tree's database reads at +51.6 ps (run record 026). Its last full sign-off (run 022, SIGNOFF OPEN, setup -27.0 ps at SS
-on input paths, hold -11.3 ps at SS and -9.5 ps at FF on scan neighbour
-pairs) and its flat timing were of the previous RTL and node budget, and
-the top's ECO revision has never been written (run record 023). The node's
-ECO revision was started from the new base (its repair added 444 instances
-and resized 81, setup +20.6 ps and hold +14.0 ps before its route) and not
-finished, so no revision of the current base is signed off. `signoff run
---release` has not been run on the current design, and release 1.0 is not
-declared. The node base's misses are listed in `signoff/pending` with run
-026's figures; the rows of the top and of both revisions carry the figures
-of their last sign-off runs (run 022). Closure changes to the RTL go in
-`rtl/` with their reason (the specification, section 8).
++22.2 ps at SS and hold +11.7 ps at FF. The node's ECO revision of that
+base (run 027) reads SIGNOFF OPEN with 27 groups passed, setup +25.3 ps
+and hold +9.3 ps with the revision's 10 ps of hold uncertainty; open are
+the base's two clock items, kept by its frozen tree, and the ECO's 140 ps
+transition limit on seven clock pins of that tree and two data pins at
+0.144 and 0.141 ns. The top has not been routed or signed off on the
+current RTL: run 027 took it through global route without overflow
+(setup -86.8 ps, TNS -964.4 ps, hold +11.5 ps in the hook's last
+reading, led by a half-cycle scan path from a lockup latch into the AXI
+block's first reset stage) and ended its detailed route after three
+passes (18,750, 2,558 and 1,809 violations), which could not reach
+sign-off within the run. Its last full sign-off (run 022, SIGNOFF OPEN,
+setup -27.0 ps at SS on input paths, hold -11.3 ps at SS and -9.5 ps at
+FF on scan neighbour pairs) and its flat timing were of the previous RTL
+and node budget, and the top's ECO revision has never been written (run
+record 023). `signoff run --release` has not been run on the current
+design, and release 1.0 is not declared. The node base's and its
+revision's misses are listed in `signoff/pending` with the figures of
+runs 026 and 027; the rows of the top carry the figures of its last
+sign-off run (run 022). Closure changes to the RTL go in `rtl/` with
+their reason (the specification, section 8).
 
 ## Targets and results
 
@@ -49,13 +52,13 @@ measured so far, with the run that made it. Top figures of runs 022 and
 |---|---|---|---|
 | Core clock, slow corner | 943 ps | node: sign-off setup +22.2 ps at SS with the 693 ps output delay; top (previous RTL): sign-off setup -27.0 ps at SS on 29 input paths (`err_in_valid`, the chain sum's inputs, `sym_valid`), listed | runs 026, 022 |
 | Hold at FF | met | node +11.7 ps; top (previous RTL) -9.5 ps at FF and -11.3 ps at SS on scan neighbour pairs into SI, listed | runs 026, 022 |
-| Node port budget | outputs 250 ps inside the driver | output delay 693 ps in both modes and both node configurations; met in the node base (setup +22.2 ps); flat timing across the levels not run on the current design | run 026 |
+| Node port budget | outputs 250 ps inside the driver | output delay 693 ps in both modes and both node configurations; met in the node base (setup +22.2 ps, run 026) and its ECO revision (+25.3 ps, run 027); flat timing across the levels not run on the current design | runs 026, 027 |
 | Throughput | 32 cycles a subcarrier-iteration | 32 | bench `workload`, sign-off bench check |
 | Round trip, head of four chips | at most 14 cycles | 13 (middle 12 and 11, tail 10, single 7) | bench `roles` runs |
 | Cells | about 124,000 | 43,121 a node and 34,171 top at synthesis (about 206,700) | run 017 |
 | Partition utilization | 52% at start | node 54.7% at placement, 59.8% routed; the L 73.6% with macros | `make node-area`, `make cluster-area`, runs 026, 011 |
-| SLVT share | at most 25% of cells | node 2.54%; top (previous RTL) 9.74% | `make node-area`, `make cluster-area`, runs 026, 022 |
-| Hold buffers | under 10% of cell area | node 9.32% (8,685 buffers); top (previous RTL) 7.89%; every repair's names are counted (`make area-cases`) | `make node-area`, `make cluster-area`, runs 026, 022 |
+| SLVT share | at most 25% of cells | node 2.54%, its ECO revision 2.73%; top (previous RTL) 9.74% | `make node-area`, `make node-eco-area`, `make cluster-area`, runs 026, 027, 022 |
+| Hold buffers | under 10% of cell area | node 9.32% (8,685 buffers), its ECO revision 9.27% (8,694); top (previous RTL) 7.89%; every repair's names are counted (`make area-cases`) | `make node-area`, `make node-eco-area`, `make cluster-area`, runs 026, 027, 022 |
 | Spine wiring (review finding 6) | global route without overflow | no overflow; worst cut 669 nets at the notch corner (previous RTL) | `make cluster-spine-cuts`, run 022 |
 | Port register skew | at most 5% of the period | node 67.2 ps at SS on 25 of 1,753 registers against 47 ps, three attempts (listed); top (previous RTL) 59.6 ps at SS on 1 of 3,315, listed | runs 026, 022 |
 | Clock pin slew | 60 ps at TT | node 67.9 ps on 5 pins, listed; top (previous RTL) 72.9 ps on 1 pin, listed | runs 026, 022 |
@@ -66,7 +69,7 @@ measured so far, with the run that made it. Top figures of runs 022 and
 | Coverage | 90% lines and branches | cluster 100% / 99.5%, node 100% / 99.1% | sign-off coverage check, run 026 |
 | Mutants | 26 of 30, 14 of 20 | cluster 29 of 30 and 18 of 20, node 30 of 30 and 18 of 20; survivors 8, 98, 107 (cluster) and 91, 93 (node) cannot change a cluster output under legal inputs (run records 025, 026) | sign-off mutants check, run 026 |
 | AXI reset release | no 943 ps `clk_axi` cycle once the AXI block is out of reset | 10 of 10 cases pass; the previous wiring fails 5 | `make axi-release`, run 026 |
-| ECO revision (10 ps hold, 140 ps transition) | met | node: node: the ECO stage on the run 026 base repaired 348 slew violations and 10 hold endpoints (444 added, 81 resized, no register; setup +20.6 ps and hold +14.0 ps before its route), its route not finished, so no revision of the current base exists; the previous base's revision read SIGNOFF OPEN with slack passed (run 022); top: the ECO of run 023 (previous RTL) changed 1,363 instances and then 205, both routes clean, but left hold -0.76 ps at FF and setup -52.75 ps at SS on the chain hop, so no revision was written and none is signed off | runs 026, 023 |
+| ECO revision (10 ps hold, 140 ps transition) | met | node: SIGNOFF OPEN on the run 026 base, setup +25.3 ps, hold +9.3 ps with 10 ps of hold uncertainty, 1.01% of cells changed, frozen check passed; transition over 140 ps on seven clock pins of the frozen base tree (up to 0.184 ns at FF) and two data pins (0.144 and 0.141 ns at SS), listed; top: the ECO of run 023 (previous RTL) changed 1,363 instances and then 205, both routes clean, but left hold -0.76 ps at FF and setup -52.75 ps at SS on the chain hop, so no revision was written and none is signed off | runs 027, 023 |
 
 ## Layout of the repository
 
@@ -100,11 +103,13 @@ cluster-scan-shift`) stands in for the stitch.
 ## Use
 
     make ci             # the test command: model tests, four-state reset
-                        # and AXI reset release simulations, the checks'
-                        # crafted cases, sign-off of sources, bench, mutants
-                        # and coverage at both levels, node flow through
-                        # placement with its floorplan and early checks, top
-                        # synthesis with its early check
+                        # and AXI reset release simulations and the checks'
+                        # crafted cases, then side by side, each into its
+                        # own log under build/ci: sign-off of sources,
+                        # bench, mutants and coverage of each level, and the
+                        # node flow through placement with its floorplan and
+                        # early checks followed by top synthesis with its
+                        # early check
     make node-final     # node partition to GDS
     make cluster-final  # top to GDS on the node's views
     make signoff        # every level to GDS, the full sign-off run of each
