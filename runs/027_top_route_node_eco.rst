@@ -167,6 +167,13 @@ uncertainty where the base has 5 ps. Its transition misses are the base
 tree's clock pins, which the ECO may not change, and two data pins at
 most 3.9 ps over; the clock misses are the base's.
 
+Scan shift (``scripts/scan_shift``, Icarus, 2 min 30 s each) passes on
+all 8 chains of the run 026 base (``make node-scan-shift``) and of the
+revision's final netlist (the same script on
+``build/node_eco/results/asap7/prec_node/base/6_final.v``): 4,733 scan
+flops, all on chains of 591 and 592 with one lockup latch each, 1,216
+cycles of shift.
+
 .. image:: prec_node_eco_routed.png
 
 The picture is run 027's node revision from its ``6_final.odb``, drawn by

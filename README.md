@@ -65,7 +65,7 @@ measured so far, with the run that made it. Top figures of runs 022 and
 | IR drop | node 1%, top 2% | node 0.76% (worst supply); top (previous RTL) 1.12% VDD, 1.28% VSS | runs 026, 022 |
 | DRC, LVS | clean | node clean; top (previous RTL) LVS clean and DRC clean in the judged rules on the 367 of 1,833 windows that the deck runs | runs 026, 022 |
 | Flat timing across the hierarchy | met | not run on the current design; previous RTL: func slow setup -33.8 ps (the top's input paths, node 3's part at -11.1 ps under the old 663 ps output delay), hold -11.3 ps at slow and -9.5 ps at fast, listed | `make flat-timing`, run 022 |
-| Scan shift, every chain | passes | node 8 chains (run 007), top 8 chains (previous RTL, run 022); not run on run 026's netlists | `make node-scan-shift`, `make cluster-scan-shift` |
+| Scan shift, every chain | passes | node 8 chains of the run 026 base and of its ECO revision (run 027), top 8 chains (previous RTL, run 022); not run on the top's current netlist | `make node-scan-shift`, `make cluster-scan-shift` |
 | Coverage | 90% lines and branches | cluster 100% / 99.5%, node 100% / 99.1% | sign-off coverage check, run 026 |
 | Mutants | 26 of 30, 14 of 20 | cluster 29 of 30 and 18 of 20, node 30 of 30 and 18 of 20; survivors 8, 98, 107 (cluster) and 91, 93 (node) cannot change a cluster output under legal inputs (run records 025, 026) | sign-off mutants check, run 026 |
 | AXI reset release | no 943 ps `clk_axi` cycle once the AXI block is out of reset | 10 of 10 cases pass; the previous wiring fails 5 | `make axi-release`, run 026 |
