@@ -196,8 +196,10 @@ and the node's ECO route (16 threads on 15 cores) the trial took 33 min
 20 s: the node's sources ended after 8 min, the top's after 13 min 30 s
 and the layout checks after 32 min. Beside the node revision's sign-off
 run (six threads) it took 23 min 13 s: the sources ended after 3 min 40
-s and 8 min 50 s, and the layout checks set the time. Run 026's serial
-target took 34 min on CI.
+s and 8 min 50 s, and the layout checks set the time. A third trial, on
+commit 3b3a8c3 with the machine otherwise idle but for two scan shift
+simulations, passed in 21 min 38 s. Run 026's serial target took 34 min
+on CI.
 
 Not run
 =======
