@@ -36,36 +36,38 @@ module prec_symbol_buffer (
 
     // Occupancy counts the port register's words too, so a tail's sym_ready
     // falls once 128 symbols are held. Any other role takes a word in every
-    // cycle and discards it, whatever the SRAMs keep.
+    // cycle and discards it at the port, whatever the SRAMs keep.
     logic         port_valid;
     logic         port_ready;
-    logic [256:0] port_word;
+    logic         port_push;
+    logic         slice_ready;
     logic [255:0] port_data;
-    logic         port_keep;
-    logic         port_discard;
     logic         accept_enable;
     logic         accept_if_push;
-    logic         port_push;
-    logic         port_drop;
     logic         retire;
     logic [7:0]   occupancy_q;
     logic [7:0]   occupancy_next;
 
-    // Each word carries the role under which the ready that took it was
-    // formed. After a start that makes the chip the tail, the words taken
-    // on a ready formed without the occupancy limit are still discarded,
-    // so that no more than 128 symbols are ever kept.
+    // Role of the ready in force
+    // The ready of each cycle is formed in the cycle before, under the role
+    // of that cycle, and a word is kept or discarded by that role. A word
+    // taken on a tail's ready enters the port register and is written
+    // whole, whatever role a start loads meanwhile. Any other word is
+    // discarded before the port register, so one is taken in every cycle.
     logic         ready_tail_q;
+    logic         discard_ready_q;
 
     always_ff @(posedge clk) begin
         ready_tail_q <= tail;
+        if (!rst_n || flush) begin
+            discard_ready_q <= 1'b0;
+        end else begin
+            discard_ready_q <= ~tail;
+        end
     end
 
-    assign port_data    = port_word[255:0];
-    assign port_keep    = port_word[256];
-    assign port_discard = ~tail | ~port_keep;
-    assign port_push    = sym_valid & sym_ready;
-    assign port_drop    = port_valid & port_discard;
+    assign sym_ready = slice_ready | (discard_ready_q & rst_n);
+    assign port_push = sym_valid & slice_ready & ready_tail_q;
 
     // sym_valid arrives late, so both outcomes of a push are formed from
     // registered state and the push only selects between them, here for
@@ -75,9 +77,6 @@ module prec_symbol_buffer (
 
     always_comb begin
         occupancy_held = occupancy_q;
-        if (port_drop) begin
-            occupancy_held = occupancy_held - 8'd1;
-        end
         if (retire) begin
             occupancy_held = occupancy_held - 8'd4;
         end
@@ -85,8 +84,8 @@ module prec_symbol_buffer (
 
     assign occupancy_pushed = occupancy_held + 8'd1;
     assign occupancy_next   = port_push ? occupancy_pushed : occupancy_held;
-    assign accept_if_push   = ~tail | (occupancy_pushed < CAPACITY);
-    assign accept_enable    = ~tail | (occupancy_held < CAPACITY);
+    assign accept_if_push   = occupancy_pushed < CAPACITY;
+    assign accept_enable    = occupancy_held < CAPACITY;
 
     always_ff @(posedge clk) begin
         if (!rst_n || flush) begin
@@ -97,19 +96,19 @@ module prec_symbol_buffer (
     end
 
     prec_port_slice #(
-        .WIDTH (257)
+        .WIDTH (256)
     ) u_port_slice (
         .clk           (clk),
         .reset_in_n    (reset_in_n),
         .flush         (flush),
         .accept_enable (accept_enable),
         .accept_if_push(accept_if_push),
-        .in_valid      (sym_valid),
-        .in_ready      (sym_ready),
-        .in_data       ({ready_tail_q, sym_data}),
+        .in_valid      (sym_valid & ready_tail_q),
+        .in_ready      (slice_ready),
+        .in_data       (sym_data),
         .out_valid     (port_valid),
         .out_ready     (port_ready),
-        .out_data      (port_word)
+        .out_data      (port_data)
     );
 
     // ==================================================================
@@ -144,9 +143,9 @@ module prec_symbol_buffer (
     assign read_start  = tail & ~target_valid_q & ~read_first_q & ~read_second_q &
                          (stored_q > {6'd0, read_offset_q});
     assign reading     = read_start | read_first_q;
-    assign write_cycle = port_valid & ~port_discard & ~reading;
+    assign write_cycle = port_valid & ~reading;
     assign write_done  = write_cycle & write_half_q;
-    assign port_ready  = write_done | port_discard;
+    assign port_ready  = write_done;
 
     always_comb begin
         if (reading) begin

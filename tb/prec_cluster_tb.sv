@@ -2090,6 +2090,9 @@ module prec_cluster_tb;
     int first;
     int discarded;
     int taken_before;
+    int write_id;
+    longint start_cycle;
+    logic refused;
     longint limit;
 
     // symbols kept by a single chip, offered back to back
@@ -2120,19 +2123,23 @@ module prec_cluster_tb;
     stop_session($sformatf("as a head with %0d symbols kept", kept));
 
     // A tail, offered symbols back to back from before its start. Those
-    // taken up to its first refusal were taken on the head's ready and are
-    // discarded. With 127 or more kept, the refusal comes two cycles after
-    // the start, long before the first output, and the kept symbols are
-    // then the first targets.
+    // taken up to the second cycle of its start were taken on the head's
+    // ready and are discarded. With 127 or more kept, the buffer is full
+    // by the third cycle or the fourth, long before the first output, and
+    // the kept symbols are then the first targets.
     configure(32'h3, 32'h1, 32'h1, 32'd24, 1'b1, 0, 1);
     make_random_data(40);
     for (int p = 0; p < 40; p++) u_sym.push(symbols[p]);
     carried.delete();
+    write_id = axi_last_id + 1;
     start_session(40, 0, 1'b1);
+    start_cycle = u_axi.write_cycle[write_id % 4096] + 2;
     wait_cycles(40);
-    discarded = 1;
-    while (discarded < symbols_taken && symbol_cycle[discarded] == symbol_cycle[discarded - 1] + 1) discarded++;
-    if (discarded >= symbols_taken && u_sym.pending() == 0) begin
+    discarded = 0;
+    while (discarded < symbols_taken && symbol_cycle[discarded] <= start_cycle + 1) discarded++;
+    refused = u_sym.pending() > 0;
+    for (int p = 1; p < symbols_taken; p++) if (symbol_cycle[p] != symbol_cycle[p - 1] + 1) refused = 1'b1;
+    if (!refused) begin
       fail($sformatf("%s: a tail with %0d symbols kept refused no symbol by cycle %0d", test_name, kept, cycle));
     end
     foreach (kept_words[p]) targets.push_back(kept_words[p]);
@@ -2144,6 +2151,84 @@ module prec_cluster_tb;
              discarded);
     wait_outputs(targets.size() - targets.size() % 4, 20000);
     stop_session($sformatf("as a tail after %0d symbols were kept", kept));
+    abort_all();
+  endtask
+
+  // Symbols taken so far, in order with their cycles, moved or not yet
+  task automatic collect_taken(ref logic [255:0] words[$], ref longint cycles[$]);
+    words.delete();
+    cycles.delete();
+    for (int k = 0; k < symbols_taken; k++) begin
+      words.push_back(taken_symbols[k % MAX_POSITIONS]);
+      cycles.push_back(symbol_cycle[k % MAX_POSITIONS]);
+    end
+    foreach (u_sym.taken_words[k]) begin
+      words.push_back(u_sym.taken_words[k]);
+      cycles.push_back(u_sym.taken_cycles[k]);
+    end
+  endtask
+
+  // A stopped single chip, offered a symbol in every cycle, is started as a
+  // head, stopped, and started again as a single chip. A symbol follows the
+  // role of the ready that took it. The targets are every symbol taken up
+  // to the second cycle of the head's start, then those taken from the
+  // third cycle of the single chip's start. A start acts two cycles after
+  // the cycle in which the master offers the write's last handshake.
+  task automatic check_role_switch(input int lead);
+    logic [255:0] words[$];
+    longint cycles[$];
+    logic [255:0] targets[$];
+    int write_id;
+    longint start_cycle;
+    longint next_cycle;
+    int first_kept;
+    int tail_kept;
+
+    // the head's start, lead cycles after the symbols are first offered
+    configure(32'h1, 32'h1, 32'h1, 32'd64, 1'b0, 0, 4);
+    make_random_data(64);
+    flush_links();
+    for (int p = 0; p < 400; p++) u_sym.push(random_symbol());
+    wait_cycles(lead);
+    collect_taken(words, cycles);
+    foreach (words[k]) targets.push_back(words[k]);
+    write_id = axi_last_id + 1;
+    start_session(64, 0, 1'b1);
+    start_cycle = u_axi.write_cycle[write_id % 4096] + 2;
+    collect_taken(words, cycles);
+    next_cycle = start_cycle + 2;
+    foreach (words[k]) begin
+      if (cycles[k] <= start_cycle + 1) begin
+        targets.push_back(words[k]);
+      end else if (cycles[k] != next_cycle) begin
+        fail($sformatf("%s: a head started in cycle %0d took no symbol in cycle %0d, one being offered",
+                       test_name, start_cycle, next_cycle));
+        break;
+      end else begin
+        next_cycle++;
+      end
+    end
+    first_kept = targets.size();
+    wait_outputs(8, 20000);
+    stop_session($sformatf("as a head started with symbols offered, lead %0d", lead));
+
+    // the single chip's start, with symbols offered throughout
+    configure(32'h3, 32'h1, 32'h1, 32'd64, 1'b1, 0, 1);
+    u_sym.flush();
+    for (int p = 0; p < 40; p++) u_sym.push(random_symbol());
+    write_id = axi_last_id + 1;
+    start_session(64, 0, 1'b1);
+    start_cycle = u_axi.write_cycle[write_id % 4096] + 2;
+    collect_taken(words, cycles);
+    foreach (words[k]) if (cycles[k] >= start_cycle + 2) targets.push_back(words[k]);
+    foreach (u_sym.words[k]) targets.push_back(u_sym.words[k]);
+    tail_kept = targets.size() - first_kept;
+    foreach (targets[p]) symbols[p] = targets[p];
+    compute_session(targets.size());
+    $display("%s: lead %0d, %0d symbols kept before the head's start and %0d after the single chip's",
+             test_name, lead, first_kept, tail_kept);
+    wait_outputs(targets.size() - targets.size() % 4, 20000);
+    stop_session($sformatf("as a single chip after a head's run, lead %0d", lead));
     abort_all();
   endtask
 
@@ -2272,6 +2357,10 @@ module prec_cluster_tb;
     start_session(16, 16);
     wait_outputs(s_positions - s_positions % 4, 20000);
     stop_session("after a start with symbols left from the previous run");
+
+    // starts as a head and as a single chip while a symbol is offered in every cycle
+    abort_all();
+    for (int lead = 10; lead < 16; lead++) check_role_switch(lead);
   endtask
 
   // Aborts written in each of 40 cycles after three subcarriers have left
