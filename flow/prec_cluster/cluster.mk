@@ -11,8 +11,8 @@ CLUSTER_VIEWS   := $(CLUSTER_WORK)/views
 CLUSTER_VIEW_LIBS := $(addprefix $(CLUSTER_VIEWS)/prec_node_,slow.lib typical.lib fast.lib)
 CLUSTER_RTL      = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("designs/prec_cluster.json"))["files"]))')
 
-# The top runs on eight threads beside the node's six.
-CLUSTER_CORES    := 8
+# The top runs on twelve threads, with the node's stages done.
+CLUSTER_CORES    := 12
 CLUSTER_SETTINGS := NUM_CORES=$(CLUSTER_CORES) DONT_USE_CELLS=$(DONT_USE) NODE_VIEWS=$(CLUSTER_VIEWS)
 CLUSTER_ORFS     := $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
                     DESIGN_CONFIG=$(CLUSTER_CONFIG) WORK_HOME=$(CLUSTER_WORK) \
