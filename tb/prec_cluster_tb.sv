@@ -2346,6 +2346,22 @@ module prec_cluster_tb;
     end
     abort_all();
 
+    // The same with 127 written first, so that the 128th enters an empty
+    // port register. Of 13 more offered back to back, one is taken.
+    begin
+      int taken_before;
+      taken_before = u_sym.taken_count;
+      for (int p = 0; p < 127; p++) u_sym.push(random_symbol());
+      wait_cycles(600);
+      for (int p = 0; p < 13; p++) u_sym.push(random_symbol());
+      wait_cycles(100);
+      if (u_sym.taken_count - taken_before != 128 || sym_ready) begin
+        fail($sformatf("%s: a tail's buffer with 127 symbols written took %0d of 13 more with sym_ready %0b",
+                       test_name, u_sym.taken_count - taken_before - 127, sym_ready));
+      end
+    end
+    abort_all();
+
     // symbols left in the buffer at a stop are the first targets of the next start
     configure(32'h3, 32'h1, 32'h2, 32'd24, 1'b1, 0, 1);
     make_random_data(48);
