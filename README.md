@@ -16,29 +16,30 @@ project's own Tcl hooks.
 **Status: not signed off.** Run 026 made three closure changes in the
 top's RTL (the symbol buffer of a chip that is not the tail, DONE at an
 abort, and one synchronizer for `rst_axi_n`) and set the node's output
-delay to 693 ps. The node was rebuilt on the new budget and reads SIGNOFF
-OPEN with 27 groups passed and only clocks open: port-register skew 67.2
-ps at SS on 25 of 1,753 registers and clock pin slew 67.9 ps at TT on 5
-pins, which three attempts have not closed (run record 012). Setup is
-+22.2 ps at SS and hold +11.7 ps at FF. The node's ECO revision of that
-base (run 027) reads SIGNOFF OPEN with 27 groups passed, setup +25.3 ps
-and hold +9.3 ps with the revision's 10 ps of hold uncertainty; open are
-the base's two clock items, kept by its frozen tree, and the ECO's 140 ps
-transition limit on seven clock pins of that tree and two data pins at
-0.144 and 0.141 ns. The top has not been routed or signed off on the
-current RTL: run 027 took it through global route without overflow
-(setup -86.8 ps, TNS -964.4 ps, hold +11.5 ps in the hook's last
-reading, led by a half-cycle scan path from a lockup latch into the AXI
-block's first reset stage) and ended its detailed route after three
-passes (18,750, 2,558 and 1,809 violations), which could not reach
-sign-off within the run. Its last full sign-off (run 022, SIGNOFF OPEN,
-setup -27.0 ps at SS on input paths, hold -11.3 ps at SS and -9.5 ps at
-FF on scan neighbour pairs) and its flat timing were of the previous RTL
-and node budget, and the top's ECO revision has never been written (run
-record 023). `signoff run --release` has not been run on the current
-design, and release 1.0 is not declared. The node base's and its
-revision's misses are listed in `signoff/pending` with the figures of
-runs 026 and 027; the rows of the top carry the figures of its last
+delay to 693 ps. Run 028 mended the symbol buffer again, so that a
+symbol taken across a start that changes the chip's role is kept or
+discarded by the role of the ready that took it and is written whole
+(issue 29, run record 028). The node was rebuilt on the new budget and
+reads SIGNOFF OPEN with 27 groups passed and only clocks open:
+port-register skew 67.2 ps at SS on 25 of 1,753 registers and clock pin
+slew 67.9 ps at TT on 5 pins, which three attempts have not closed (run
+record 012). Setup is +22.2 ps at SS and hold +11.7 ps at FF. The node's
+ECO revision of that base (run 027) reads SIGNOFF OPEN with 27 groups
+passed, setup +25.3 ps and hold +9.3 ps with the revision's 10 ps of
+hold uncertainty; open are the base's two clock items, kept by its
+frozen tree, and the ECO's 140 ps transition limit on seven clock pins
+of that tree and two data pins at 0.144 and 0.141 ns. The top has not
+been signed off on the current RTL. Run 028 took it from synthesis
+through global route without overflow (setup -5.7 ps, TNS -11.2 ps,
+hold +13.8 ps in the hook's last reading, the worst endpoint the chain
+sum), and its detailed route is described in run record 028. Its last full sign-off (run 022,
+SIGNOFF OPEN, setup -27.0 ps at SS on input paths, hold -11.3 ps at SS
+and -9.5 ps at FF on scan neighbour pairs) and its flat timing were of
+an older RTL and node budget, and the top's ECO revision has never been
+written (run record 023). `signoff run --release` has not been run on
+the current design, and release 1.0 is not declared. The node base's and
+its revision's misses are listed in `signoff/pending` with the figures
+of runs 026 and 027; the rows of the top carry the figures of its last
 sign-off run (run 022). Closure changes to the RTL go in `rtl/` with
 their reason (the specification, section 8).
 
@@ -57,8 +58,8 @@ measured so far, with the run that made it. Top figures of runs 022 and
 | Round trip, head of four chips | at most 14 cycles | 13 (middle 12 and 11, tail 10, single 7) | bench `roles` runs |
 | Cells | about 124,000 | 43,121 a node and 34,171 top at synthesis (about 206,700) | run 017 |
 | Partition utilization | 52% at start | node 54.7% at placement, 59.8% routed; the L 73.6% with macros | `make node-area`, `make cluster-area`, runs 026, 011 |
-| SLVT share | at most 25% of cells | node 2.54%, its ECO revision 2.73%; top (previous RTL) 9.74% | `make node-area`, `make node-eco-area`, `make cluster-area`, runs 026, 027, 022 |
-| Hold buffers | under 10% of cell area | node 9.32% (8,685 buffers), its ECO revision 9.27% (8,694); top (previous RTL) 7.89%; every repair's names are counted (`make area-cases`) | `make node-area`, `make node-eco-area`, `make cluster-area`, runs 026, 027, 022 |
+| SLVT share | at most 25% of cells | node 2.54%, its ECO revision 2.73%; top 6.45% at global route on the current RTL (9.74% signed off on an older RTL, run 022) | `make node-area`, `make node-eco-area`, `scripts/area_report/run.sh` on `5_1_grt.odb`, runs 026, 027, 028 |
+| Hold buffers | under 10% of cell area | node 9.32% (8,685 buffers), its ECO revision 9.27% (8,694); top 6.26% (6,351) at global route on the current RTL (7.89% signed off on an older RTL, run 022); every repair's names are counted (`make area-cases`) | `make node-area`, `make node-eco-area`, `scripts/area_report/run.sh` on `5_1_grt.odb`, runs 026, 027, 028 |
 | Spine wiring (review finding 6) | global route without overflow | no overflow; worst cut 669 nets at the notch corner (previous RTL) | `make cluster-spine-cuts`, run 022 |
 | Port register skew | at most 5% of the period | node 67.2 ps at SS on 25 of 1,753 registers against 47 ps, three attempts (listed); top (previous RTL) 59.6 ps at SS on 1 of 3,315, listed | runs 026, 022 |
 | Clock pin slew | 60 ps at TT | node 67.9 ps on 5 pins, listed; top (previous RTL) 72.9 ps on 1 pin, listed | runs 026, 022 |
@@ -66,8 +67,8 @@ measured so far, with the run that made it. Top figures of runs 022 and
 | DRC, LVS | clean | node clean; top (previous RTL) LVS clean and DRC clean in the judged rules on the 367 of 1,833 windows that the deck runs | runs 026, 022 |
 | Flat timing across the hierarchy | met | not run on the current design; previous RTL: func slow setup -33.8 ps (the top's input paths, node 3's part at -11.1 ps under the old 663 ps output delay), hold -11.3 ps at slow and -9.5 ps at fast, listed | `make flat-timing`, run 022 |
 | Scan shift, every chain | passes | node 8 chains of the run 026 base and of its ECO revision (run 027), top 8 chains (previous RTL, run 022); not run on the top's current netlist | `make node-scan-shift`, `make cluster-scan-shift` |
-| Coverage | 90% lines and branches | cluster 100% / 99.5%, node 100% / 99.1% | sign-off coverage check, run 026 |
-| Mutants | 26 of 30, 14 of 20 | cluster 29 of 30 and 18 of 20, node 30 of 30 and 18 of 20; survivors 8, 98, 107 (cluster) and 91, 93 (node) cannot change a cluster output under legal inputs (run records 025, 026) | sign-off mutants check, run 026 |
+| Coverage | 90% lines and branches | cluster 100% / 99.5% (run 028), node 100% / 99.1% (run 026) | sign-off coverage check, runs 028, 026 |
+| Mutants | 26 of 30, 14 of 20 | cluster 29 of 30 and 18 of 20 (run 028), node 30 of 30 and 18 of 20 (run 026); survivors 8, 98, 107 (cluster) and 91, 93 (node) cannot change a cluster output under legal inputs (run records 025, 026) | sign-off mutants check, runs 028, 026 |
 | AXI reset release | no 943 ps `clk_axi` cycle once the AXI block is out of reset | 10 of 10 cases pass; the previous wiring fails 5 | `make axi-release`, run 026 |
 | ECO revision (10 ps hold, 140 ps transition) | met | node: SIGNOFF OPEN on the run 026 base, setup +25.3 ps, hold +9.3 ps with 10 ps of hold uncertainty, 1.01% of cells changed, frozen check passed; transition over 140 ps on seven clock pins of the frozen base tree (up to 0.184 ns at FF) and two data pins (0.144 and 0.141 ns at SS), listed; top: the ECO of run 023 (previous RTL) changed 1,363 instances and then 205, both routes clean, but left hold -0.76 ps at FF and setup -52.75 ps at SS on the chain hop, so no revision was written and none is signed off | runs 027, 023 |
 
