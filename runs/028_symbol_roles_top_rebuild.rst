@@ -145,4 +145,8 @@ Detailed route
 
 The detailed route started at 05:48 on twelve threads. Its first passes
 left 18,727 violations (36 min) and 2,505 (38 min); run 027's first two,
-on eight threads beside the node's ECO route, took 55 and 69 min.
+on eight threads beside the node's ECO route, took 55 and 69 min. The
+third pass left 1,327 (28 min). The run ended with the session in the
+fourth pass, so run 028 has no routed top, final report or sign-off
+run. The next session was on a new machine without the build cache, and
+run 029 builds every level again from the committed files.

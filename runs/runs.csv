@@ -85,3 +85,5 @@ cluster-route-27,2026-12-28,prec_cluster,detailed route (ended in its fourth pas
 node-eco-27,2026-12-28,prec_node,ECO stage after its route (every signal net routed again; own extraction),23.2,0.0,2.8,,0,,2b1ed73,027_top_route_node_eco.rst
 node-eco-27f,2026-12-28,prec_node,ECO revision (fix stage on its own extraction; 10 nets routed again; sign-off),25.3,0.0,9.3,,0,6838.5,2b1ed73,027_top_route_node_eco.rst
 cluster-grt-28,2026-12-28,prec_cluster,global route on the issue 29 RTL (hook's last reading; worst endpoint the chain sum u_error_unit/sum_q[325] D),-5.7,-11.2,13.8,0,,7396.7,51d2d25,028_symbol_roles_top_rebuild.rst
+cluster-route-29,2026-12-28,prec_cluster,final (flow's final report; rebuilt from committed files on a new machine; not signed off),-3.27,-3.27,,0,0,,5fc7a00,029_rebuild_new_machine.rst
+node-route-29,2026-12-28,prec_node,final (sign-off; rebuilt from committed files on a new machine; 92 min),22.2,0.0,11.7,0,0,6796.7,5fc7a00,029_rebuild_new_machine.rst

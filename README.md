@@ -32,7 +32,10 @@ of that tree and two data pins at 0.144 and 0.141 ns. The top has not
 been signed off on the current RTL. Run 028 took it from synthesis
 through global route without overflow (setup -5.7 ps, TNS -11.2 ps,
 hold +13.8 ps in the hook's last reading, the worst endpoint the chain
-sum), and its detailed route is described in run record 028. Its last full sign-off (run 022,
+sum). Run 029 rebuilt both levels on a new machine from the committed
+files: the node repeats run 026's sign-off, and the top was routed to
+GDS with 0 violations (flow's final report: setup -3.27 ps), but it has
+not been signed off on that layout (run record 029). Its last full sign-off (run 022,
 SIGNOFF OPEN, setup -27.0 ps at SS on input paths, hold -11.3 ps at SS
 and -9.5 ps at FF on scan neighbour pairs) and its flat timing were of
 an older RTL and node budget, and the top's ECO revision has never been
