@@ -124,6 +124,7 @@ CLUSTER_ECO_FIX_CONFIG := flow/eco/prec_cluster_fix.mk
 # threads.
 CLUSTER_ECO_CORES      := 12
 CLUSTER_ECO_SOURCES    := flow/eco/eco.tcl flow/eco/wire_type.tcl flow/eco/port_drive.tcl flow/eco/hold_sessions.tcl flow/eco/hold_needs.tcl \
+                          flow/eco/port_buffers.tcl \
                           flow/scripts/gate_libraries.tcl flow/scripts/gate_library.awk \
                           constraints/prec_cluster_func.sdc constraints/prec_cluster_func_eco.sdc \
                           constraints/prec_cluster_shift.sdc constraints/prec_cluster_shift_eco.sdc

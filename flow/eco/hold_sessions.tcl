@@ -133,3 +133,20 @@ proc mend_hold {tables prefix} {
   foreach name $left { puts "  not a data input pin of a cell, left: $name" }
   return $buffers
 }
+
+# ---------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------
+
+# The input ports that ECO_PORT_BUFFERS lists get a buffer of
+# ECO_PORT_BUFFER between pin and logic (port_buffers.tcl), before the
+# repairs and the sessions read the database. The step is called here
+# because only the top's stages source this file: the node's ECO
+# configuration lists no such port, and eco.tcl, which the node's ECO
+# stage is stamped on, stays as its revision was built. In the fix stage
+# the listed ports already meet their buffer alone, and nothing is added.
+if {[info exists ::env(ECO_PORT_BUFFERS)]} {
+  source flow/eco/port_buffers.tcl
+  set port_buffers [buffer_bare_inputs $::env(ECO_PORT_BUFFERS) $::env(ECO_PORT_BUFFER)]
+  puts "port buffers added: [llength $port_buffers] $port_buffers"
+}

@@ -45,5 +45,11 @@ export ECO_CHANGE_PERCENT = 5
 # pass, as the node's did in runs 017 and 018.
 export ECO_REROUTE        = signal
 
+# rst_axi_n meets its synchronizer and its test bypass with no buffer
+# on the base (port_buffers.tcl gives the cause), which sign-off's
+# electrical group fails; the ECO stage puts one in.
+export ECO_PORT_BUFFERS   = rst_axi_n
+export ECO_PORT_BUFFER    = BUFx4_ASAP7_75t_R
+
 # The final report and GDS take the node's revision.
 export PRE_FINAL_REPORT_TCL = flow/scripts/final_prepare.tcl
