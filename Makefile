@@ -346,6 +346,24 @@ scan-proof-test:
 	FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$(PYTHON_EXE) bash scripts/scan_proof/cases.sh
 
 # ---------------------------------------------------------------------
+# Registers that synthesis keeps as one flip-flop
+# ---------------------------------------------------------------------
+
+# The error unit's three tag registers load the epoch into bit 6 under
+# one condition and hold it otherwise, and Yosys keeps one flip-flop for
+# the three; sign-off's rtl check leaves local_tag_q[6] without a partner
+# (signoff/pending). This check shows on the RTL that the three bits are
+# one flip-flop (scripts/register_merge/run.sh); its cases add bad inputs.
+REGISTER_MERGE_GROUP := local_tag_q[6],upstream_tag_q[6],downstream_tag_q[6]
+
+.PHONY: register-merge register-merge-test
+register-merge:
+	bash scripts/register_merge/run.sh designs/prec_cluster.json prec_error_unit '$(REGISTER_MERGE_GROUP)'
+
+register-merge-test:
+	bash scripts/register_merge/cases.sh
+
+# ---------------------------------------------------------------------
 # Derate correction of the timing views
 # ---------------------------------------------------------------------
 
@@ -405,7 +423,7 @@ model-test:
 # printed when all three have ended; the target fails if any of them did.
 # cluster.mk adds its own checks to CLUSTER_CI.
 CI_CHECKS := model-test fourstate axi-release scan-proof-test view-derate-test wire-type-test \
-             port-drive-test flat-gate-test area-cases
+             port-drive-test flat-gate-test area-cases register-merge-test
 CI_LOGS   := build/ci
 
 .PHONY: ci-checks
