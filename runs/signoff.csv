@@ -1,19 +1,19 @@
 name,figure,value
 prec_cluster,bench_iteration_cycles,32
 prec_cluster,bench_round_trip_cycles,13
-prec_cluster,cell_area_um2,7592.19
+prec_cluster,cell_area_um2,7396.7
 prec_cluster,core_area_um2,174874
 prec_cluster,die_area_um2,176762
-prec_cluster,excepted_endpoints,44
+prec_cluster,excepted_endpoints,40
 prec_cluster,exceptions,6
-prec_cluster,hold_slack_ns,-0.011271
+prec_cluster,hold_slack_ns,-0.01172
 prec_cluster,max_delays_ns,0.943
 prec_cluster,period_ns,0.943
-prec_cluster,power_mw,221.53
-prec_cluster,setup_slack_ns,-0.026972
+prec_cluster,power_mw,221.756
+prec_cluster,setup_slack_ns,-0.007273
 prec_cluster,synth_cells,34171
-prec_cluster,timed_endpoints,40857
-prec_cluster,wire_length_um,746104
+prec_cluster,timed_endpoints,40846
+prec_cluster,wire_length_um,741044
 prec_node,bench_iteration_cycles,32
 prec_node,bench_round_trip_cycles,13
 prec_node,cell_area_um2,6796.7
