@@ -87,3 +87,6 @@ node-eco-27f,2026-12-28,prec_node,ECO revision (fix stage on its own extraction;
 cluster-grt-28,2026-12-28,prec_cluster,global route on the issue 29 RTL (hook's last reading; worst endpoint the chain sum u_error_unit/sum_q[325] D),-5.7,-11.2,13.8,0,,7396.7,51d2d25,028_symbol_roles_top_rebuild.rst
 cluster-route-29,2026-12-28,prec_cluster,final (flow's final report; rebuilt from committed files on a new machine; not signed off),-3.27,-3.27,,0,0,,5fc7a00,029_rebuild_new_machine.rst
 node-route-29,2026-12-28,prec_node,final (sign-off; rebuilt from committed files on a new machine; 92 min),22.2,0.0,11.7,0,0,6796.7,5fc7a00,029_rebuild_new_machine.rst
+cluster-signoff-30,2026-12-28,prec_cluster,final (sign-off of run 029's layout; SIGNOFF FAIL only on the rtl check's registers item which is listed as a tool row; clocks pass),-7.3,-19.1,-11.7,0,0,7396.7,e7a0296,030_top_signoff_eco.rst
+cluster-flat-30,2026-12-28,prec_cluster,flat timing of run 029's layout (func slow; every node part +36.2 ps; hold -4.5 ps at fast in shift),-15.5,-113.8,-1.1,,,,7d3c978,030_top_signoff_eco.rst
+node-eco-30,2026-12-28,prec_node,ECO revision of run 029's node base (sign-off; made again on a new machine in 1 h 36 min; repeats run 027),25.3,0.0,9.3,0,0,6838.5,48eaedd,030_top_signoff_eco.rst

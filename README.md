@@ -9,7 +9,7 @@ to 128 antennas. The cluster is four identical node partitions (`prec_node`,
 built in ASAP7 at 1.06 GHz (943 ps) with OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
-![Routed top on the L: four nodes (blue), the symbol SRAMs (orange) and the top cells in the strip, spine and channels](runs/prec_cluster_routed.png)
+![Routed top on the L (run 029; its sign-off run is run 030): four nodes (blue), the symbol SRAMs (orange) and the top cells in the strip, spine and channels](runs/prec_cluster_routed_029.png)
 
 ![Routed node partition: routing metal M2 to M6 over the four channel SRAMs and the state store](runs/prec_node_routed.png)
 
@@ -28,48 +28,48 @@ ECO revision of that base (run 027) reads SIGNOFF OPEN with 27 groups
 passed, setup +25.3 ps and hold +9.3 ps with the revision's 10 ps of
 hold uncertainty; open are the base's two clock items, kept by its
 frozen tree, and the ECO's 140 ps transition limit on seven clock pins
-of that tree and two data pins at 0.144 and 0.141 ns. The top has not
-been signed off on the current RTL. Run 028 took it from synthesis
-through global route without overflow (setup -5.7 ps, TNS -11.2 ps,
-hold +13.8 ps in the hook's last reading, the worst endpoint the chain
-sum). Run 029 rebuilt both levels on a new machine from the committed
-files: the node repeats run 026's sign-off, and the top was routed to
-GDS with 0 violations (flow's final report: setup -3.27 ps), but it has
-not been signed off on that layout (run record 029). Its last full sign-off (run 022,
-SIGNOFF OPEN, setup -27.0 ps at SS on input paths, hold -11.3 ps at SS
-and -9.5 ps at FF on scan neighbour pairs) and its flat timing were of
-an older RTL and node budget, and the top's ECO revision has never been
-written (run record 023). `signoff run --release` has not been run on
-the current design, and release 1.0 is not declared. The node base's and
-its revision's misses are listed in `signoff/pending` with the figures
-of runs 026 and 027; the rows of the top carry the figures of its last
-sign-off run (run 022). Closure changes to the RTL go in `rtl/` with
+of that tree and two data pins at 0.144 and 0.141 ns; run 030 made the
+revision again on this machine and it reads the same. The top on the
+current RTL (run 029's layout) went through sign-off in run 030:
+SIGNOFF FAIL, only on the `rtl` check's registers item, which is listed
+as a `tool:` row (see Tools below). Its other open items are setup -7.3 ps at SS on 5 input
+paths of the link budget (the chain sum's and the symbol port's), hold
+-1.1 ps at SS and -11.7 ps at FF in shift, 5 pins over the 200 ps
+transition limit, `rst_axi_n` without a port buffer, the `tool:` rows
+of node 0's scan inputs and the levels check; its clocks pass. Flat
+timing reads the same input paths at -15.5 ps and meets the chain hop.
+The top's ECO revision on this layout is being made in run 030 (run
+record 030); none has been signed off. `signoff run --release` has not been run on the current
+design, and release 1.0 is not declared. Every miss is listed in
+`signoff/pending` with the figures of the run that measured it (runs
+026, 027 and 030). Closure changes to the RTL go in `rtl/` with
 their reason (the specification, section 8).
 
 ## Targets and results
 
 The table gives each target of the specification against the figure
 measured so far, with the run that made it. Top figures of runs 022 and
-023 were measured on the RTL and node budget before run 026.
+023 were measured on the RTL and node budget before run 026; run 030's
+are of the current RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 943 ps | node: sign-off setup +22.2 ps at SS with the 693 ps output delay; top (previous RTL): sign-off setup -27.0 ps at SS on 29 input paths (`err_in_valid`, the chain sum's inputs, `sym_valid`), listed | runs 026, 022 |
-| Hold at FF | met | node +11.7 ps; top (previous RTL) -9.5 ps at FF and -11.3 ps at SS on scan neighbour pairs into SI, listed | runs 026, 022 |
-| Node port budget | outputs 250 ps inside the driver | output delay 693 ps in both modes and both node configurations; met in the node base (setup +22.2 ps, run 026) and its ECO revision (+25.3 ps, run 027); flat timing across the levels not run on the current design | runs 026, 027 |
+| Core clock, slow corner | 943 ps | node: sign-off setup +22.2 ps at SS with the 693 ps output delay; top: sign-off setup -7.3 ps at SS on 5 input paths of the link budget (`chain_in_data` into the chain sum, `sym_data` into the symbol port), listed | runs 026, 030 |
+| Hold at FF | met | node +11.7 ps; top -11.7 ps at FF in shift (`axi_araddr[6]` into `u_axi_regs/axi_rdata[0]`) and -1.1 ps at SS (a node 3 link receiver pair), listed | runs 026, 030 |
+| Node port budget | outputs 250 ps inside the driver | output delay 693 ps in both modes and both node configurations; met in the node base (setup +22.2 ps, run 026) and its ECO revision (+25.3 ps, runs 027, 030); flat timing across the levels reads every node part at +36.2 ps, so the chain hop is met (run 030) | runs 026, 027, 030 |
 | Throughput | 32 cycles a subcarrier-iteration | 32 | bench `workload`, sign-off bench check |
 | Round trip, head of four chips | at most 14 cycles | 13 (middle 12 and 11, tail 10, single 7) | bench `roles` runs |
 | Cells | about 124,000 | 43,121 a node and 34,171 top at synthesis (about 206,700) | run 017 |
 | Partition utilization | 52% at start | node 54.7% at placement, 59.8% routed; the L 73.6% with macros | `make node-area`, `make cluster-area`, runs 026, 011 |
-| SLVT share | at most 25% of cells | node 2.54%, its ECO revision 2.73%; top 6.45% at global route on the current RTL (9.74% signed off on an older RTL, run 022) | `make node-area`, `make node-eco-area`, `scripts/area_report/run.sh` on `5_1_grt.odb`, runs 026, 027, 028 |
-| Hold buffers | under 10% of cell area | node 9.32% (8,685 buffers), its ECO revision 9.27% (8,694); top 6.26% (6,351) at global route on the current RTL (7.89% signed off on an older RTL, run 022); every repair's names are counted (`make area-cases`) | `make node-area`, `make node-eco-area`, `scripts/area_report/run.sh` on `5_1_grt.odb`, runs 026, 027, 028 |
+| SLVT share | at most 25% of cells | node 2.54%, its ECO revision 2.73%; top 6.45% on the routed current RTL | `make node-area`, `make node-eco-area`, `make cluster-area`, runs 026, 030 |
+| Hold buffers | under 10% of cell area | node 9.32% (8,685 buffers), its ECO revision 9.27% (8,694); top 6.26% (6,351) on the routed current RTL; every repair's names are counted (`make area-cases`) | `make node-area`, `make node-eco-area`, `make cluster-area`, runs 026, 030 |
 | Spine wiring (review finding 6) | global route without overflow | no overflow; worst cut 669 nets at the notch corner (previous RTL) | `make cluster-spine-cuts`, run 022 |
-| Port register skew | at most 5% of the period | node 67.2 ps at SS on 25 of 1,753 registers against 47 ps, three attempts (listed); top (previous RTL) 59.6 ps at SS on 1 of 3,315, listed | runs 026, 022 |
-| Clock pin slew | 60 ps at TT | node 67.9 ps on 5 pins, listed; top (previous RTL) 72.9 ps on 1 pin, listed | runs 026, 022 |
-| IR drop | node 1%, top 2% | node 0.76% (worst supply); top (previous RTL) 1.12% VDD, 1.28% VSS | runs 026, 022 |
-| DRC, LVS | clean | node clean; top (previous RTL) LVS clean and DRC clean in the judged rules on the 367 of 1,833 windows that the deck runs | runs 026, 022 |
-| Flat timing across the hierarchy | met | not run on the current design; previous RTL: func slow setup -33.8 ps (the top's input paths, node 3's part at -11.1 ps under the old 663 ps output delay), hold -11.3 ps at slow and -9.5 ps at fast, listed | `make flat-timing`, run 022 |
-| Scan shift, every chain | passes | node 8 chains of the run 026 base and of its ECO revision (run 027), top 8 chains (previous RTL, run 022); not run on the top's current netlist | `make node-scan-shift`, `make cluster-scan-shift` |
+| Port register skew | at most 5% of the period | node 67.2 ps at SS on 25 of 1,753 registers against 47 ps, three attempts (listed); top 37.2 ps at SS, met | runs 026, 030 |
+| Clock pin slew | 60 ps at TT | node 67.9 ps on 5 pins, listed; top 37.6 ps, met | runs 026, 030 |
+| IR drop | node 1%, top 2% | node 0.76% (worst supply); top 1.13% VDD, 0.90% VSS | runs 026, 030 |
+| DRC, LVS | clean | node clean; top LVS clean and DRC clean in the judged rules on the 367 of 1,833 windows that the deck runs | runs 026, 030 |
+| Flat timing across the hierarchy | met | func slow setup -15.5 ps on 20 top input paths (those that sign-off reads at -7.3 ps), node parts +36.2 ps; hold -1.1 ps at slow, -4.5 ps at fast in shift; listed | `make flat-timing`, run 030 |
+| Scan shift, every chain | passes | node 8 chains of the run 026 base and of its ECO revision (run 027), top 8 chains of the current netlist (run 030) | `make node-scan-shift`, `make cluster-scan-shift` |
 | Coverage | 90% lines and branches | cluster 100% / 99.5% (run 028), node 100% / 99.1% (run 026) | sign-off coverage check, runs 028, 026 |
 | Mutants | 26 of 30, 14 of 20 | cluster 29 of 30 and 18 of 20 (run 028), node 30 of 30 and 18 of 20 (run 026); survivors 8, 98, 107 (cluster) and 91, 93 (node) cannot change a cluster output under legal inputs (run records 025, 026) | sign-off mutants check, runs 028, 026 |
 | AXI reset release | no 943 ps `clk_axi` cycle once the AXI block is out of reset | 10 of 10 cases pass; the previous wiring fails 5 | `make axi-release`, run 026 |
@@ -103,6 +103,16 @@ scan inputs, which the top's scan stitch drives, cannot be named under
 1.6d). The `equiv` and `rtl` macros items therefore stay open as `tool:`
 rows in `signoff/pending`, and the top's scan shift simulation (`make
 cluster-scan-shift`) stands in for the stitch.
+
+A second item of the top's sign-off cannot be served by the command
+either: its `rtl` check leaves `u_error_unit.local_tag_q[6]` without a
+partner in the final netlist, where Yosys keeps one flip-flop for bit 6
+of the error unit's three tag registers (each loads the epoch under one
+condition and holds it otherwise), and then reads 380 registers in that
+bit's cone as different, although the command's help says that merged
+registers are handled (run record 030). The `rtl` registers item stays
+open as a `tool:` row, and `make register-merge` stands in: it shows on
+the RTL that the three bits are one flip-flop.
 
 ## Use
 
@@ -139,14 +149,16 @@ counting the hold buffers of every repair, the ECO stages' among them),
 session a mode and corner), `scan-proof` (the structure behind the func
 false path on the nodes' `scan_in` pins, on both final netlists),
 `fourstate` and `axi-release` (the AXI block's reset release against the
-divided clock, with port delays at the bus master). Each is seen to fail
+divided clock, with port delays at the bus master), and `register-merge`
+(registers of the RTL that synthesis keeps as one flip-flop). Each is seen to fail
 on a bad input, as its script's options show; `scan-proof-test` runs the
 scan proof on crafted bad netlists, libraries and constraints in CI, and
 `view-derate-test`, `wire-type-test`, `flat-gate-test`,
 `port-drive-test` and `area-cases` run the views' derate correction, the
 ECO routes' clock wire rewrite, the clock gate library copy, the ECO
 stages' output port drive rule and the area check's hold-buffer names on
-crafted inputs there too. `node-eco-frozen` compares the node's ECO revision with its
+crafted inputs there too, and `register-merge-test` the register merge
+check on the design and on bad inputs made from it. `node-eco-frozen` compares the node's ECO revision with its
 base: outline, macros, pins, supply wires, clock cells, nets and wires;
 `cluster-eco-frozen` does the same for the top; `handoff-view-check`
 compares the node base's hand-off Liberty views with the views that the
