@@ -3,10 +3,11 @@ Run 030: Top Sign-off on the Issue 29 Layout and ECOs
 =====================================================
 
 Run 030 began with run 029's build cache on the same machine (15 cores of
-an AMD EPYC, 47 GB), so no level was rebuilt. It signed off the top that
+an AMD EPYC, 47 GB), so no level was rebuilt. It ran the sign-off of the top that
 run 029 routed on the issue 29 RTL, made the node's ECO revision again on
-this machine and signed it off, ran the top's flat timing, area check and
-scan shift on that layout, and then started the top's ECO revision. No
+this machine and ran its sign-off, ran the top's flat timing, area check and
+scan shift on that layout, and made the top's ECO revision, which its
+fix stage refused on setup. No
 RTL, constraint or base flow script changed; the ECO stage of the top
 gained a port buffer (below), and the project gained one check of its
 own (``make register-merge``).
@@ -141,3 +142,111 @@ The open items are the revision's three rows of ``signoff/pending``,
 whose figures hold. ``make node-eco-area``: SLVT 2.73%, hold buffers
 9.27% (8,694), PASS. ``make node-eco-frozen``: PASS, no line differs in
 pins, supply, clock cells, nets or wires.
+
+Top ECO revision
+================
+
+``make cluster-eco`` on twelve threads, pinned to twelve cores, began
+after the node's revision (16:42), on the node revision's views and the
+top sign-off's parasitics.
+
+The ECO stage
+-------------
+
+From the stage's log (the slow corner in its own session, then each mode
+and corner in a session of its own):
+
+=========================================  ==========================================
+Step                                       Result
+=========================================  ==========================================
+base, func at slow                         setup -7.3 ps (TNS -19.1 ps), hold -6.1 ps
+                                           with the revision's 10 ps of hold
+                                           uncertainty
+port buffer                                ``eco_port_rst_axi_n30899``
+                                           (``BUFx4_ASAP7_75t_R``) before
+                                           ``rst_axi_n``'s two loads
+transition repair, aim 119 ps (15% under) 875 pins; 1,026 buffers in 853 nets, 53
+                                           cells resized
+hold mend from the six sessions            60 endpoints short of the aim, 59 mended
+                                           with 60 buffers; worst before it at
+                                           shift fast, -16.7 ps
+setup repair                               4 endpoints; one Vt swap, -7.0 ps left at
+                                           ``u_error_unit/sum_q[325]`` (the cells
+                                           of the path could not be buffered,
+                                           RSZ-0075)
+changed instances                          1,087 added, 53 resized, 1 Vt-swapped,
+                                           none moved or removed, no register;
+                                           2.21% of 51,705
+route                                      53,742 signal nets; 19,153, 1,513, 900,
+                                           71, 42 and 42 violations after the first
+                                           passes, then one M2 short until the
+                                           30th pass left none (82 min); 1,382
+                                           clock wires fixed, none differs from the
+                                           base
+own extraction, func at slow               setup -24.0 ps (TNS -342.6 ps), hold
+                                           -3.9 ps
+=========================================  ==========================================
+
+The stage took 88 minutes. The fix stage read the same database with the
+stage's extraction at -8.8 ps at slow (``sum_q[325]``, arrival 1,414.1
+ps against the stage's 1,429.3 ps); the cause of the 15 ps between the
+two readings was not read.
+
+The fix stage
+-------------
+
+The fix stage read the six sessions on the stage's routed database and
+its extraction:
+
+==============  ============  ===========  ============  ===========
+Session         Setup, input  Hold, input  Setup, end    Hold, end
+==============  ============  ===========  ============  ===========
+func, slow      -8.79 ps      -3.92 ps     -9.10 ps      +1.86 ps
+func, typical   +124.82 ps    -1.76 ps     +116.59 ps    +2.78 ps
+func, fast      +174.40 ps    -8.82 ps     +169.29 ps    +1.00 ps
+shift, slow     +4,396 ps     -3.92 ps     +4,396 ps     +1.86 ps
+shift, typical  +4,552 ps     -1.76 ps     +4,552 ps     +2.78 ps
+shift, fast     +4,640 ps     -8.82 ps     +4,639 ps     +1.00 ps
+==============  ============  ===========  ============  ===========
+
+Hold is read with the revision's 10 ps of uncertainty. The transition
+repair (to the 140 ps limit) put in 87 buffers and resized 16 cells in
+68 nets, and the mend gave 49 endpoints 49 buffers; the setup repair is
+left out (``ECO_FIX_SETUP_REPAIR = 0``). 136 instances were added and 16
+resized (0.29% of 52,792), 263 nets were routed again among the kept
+wires (1,829 violations after the first pass, 46 after the second, then
+one until the 23rd pass left none), no clock wire differs from the
+stage's, and the stage took 51 min (peak 22.7 GB).
+
+The stage then refused the revision on its own rule, that the fix may
+not leave setup worse than it found it::
+
+    Error: eco_fix.tcl, 451 ECO fix of prec_cluster: setup -9.10 ps
+
+The worst endpoint is ``u_error_unit/sum_q[325]`` D again: its arrival
+went from 1,414.1 to 1,415.1 ps at slow in the stage's own session. The
+database went to ``reports/eco_fix/6_1_fill.odb``, and make wrote no
+final report or GDS, so the top's revision has no sign-off run, frozen
+check, area check, scan shift or flat timing in this run.
+
+.. image:: prec_cluster_eco_refused_030.png
+
+The picture is the refused revision, drawn by ``scripts/picture``
+(``make picture-cluster-eco`` with ``PICTURE_CLUSTER_ECO_ODB`` set to
+that database).
+
+What the top still needs
+========================
+
+Every setup miss of the top, in sign-off, flat timing and both ECO
+stages, is an input path of the link budget into the error unit
+(``chain_in_data`` into the chain sum, ``chain_out_ready``) or the symbol
+port, and on the worst of them the capture register's clock arrives
+108 ps before the budget reference's. The ECO may not change the tree,
+and its setup repair found no move on that path, so no ECO revision of
+this base can meet setup, and its fix stage refuses any that loses a
+fraction of a picosecond there. The base has to meet these paths first.
+Neither the base's clock tree nor the error unit's placement was changed
+in this run; which of them to change was not decided. The same rebuild
+should give ``rst_axi_n`` its port buffer in the base flow, which the
+ECO stage now adds.

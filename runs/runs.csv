@@ -90,3 +90,5 @@ node-route-29,2026-12-28,prec_node,final (sign-off; rebuilt from committed files
 cluster-signoff-30,2026-12-28,prec_cluster,final (sign-off of run 029's layout; SIGNOFF FAIL only on the rtl check's registers item which is listed as a tool row; clocks pass),-7.3,-19.1,-11.7,0,0,7396.7,e7a0296,030_top_signoff_eco.rst
 cluster-flat-30,2026-12-28,prec_cluster,flat timing of run 029's layout (func slow; every node part +36.2 ps; hold -4.5 ps at fast in shift),-15.5,-113.8,-1.1,,,,7d3c978,030_top_signoff_eco.rst
 node-eco-30,2026-12-28,prec_node,ECO revision of run 029's node base (sign-off; made again on a new machine in 1 h 36 min; repeats run 027),25.3,0.0,9.3,0,0,6838.5,48eaedd,030_top_signoff_eco.rst
+cluster-eco-30,2026-12-28,prec_cluster,ECO stage on run 029's layout (rst_axi_n buffered; every signal net routed again; own extraction at slow; the fix stage read -8.79 ps on the same database),-24.0,-342.6,-3.9,,0,,5dc495e,030_top_signoff_eco.rst
+cluster-eco-fix-30,2026-12-28,prec_cluster,ECO fix stage (worst of six sessions; refused at setup -9.10 ps against its input's -8.79 ps; no revision written by make),-9.10,,1.0,,0,,5dc495e,030_top_signoff_eco.rst

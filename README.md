@@ -38,8 +38,12 @@ paths of the link budget (the chain sum's and the symbol port's), hold
 transition limit, `rst_axi_n` without a port buffer, the `tool:` rows
 of node 0's scan inputs and the levels check; its clocks pass. Flat
 timing reads the same input paths at -15.5 ps and meets the chain hop.
-The top's ECO revision on this layout is being made in run 030 (run
-record 030); none has been signed off. `signoff run --release` has not been run on the current
+The top's ECO revision on this layout (run 030) buffered `rst_axi_n`,
+met hold in every mode and corner with its 10 ps of uncertainty and
+routed clean, but its fix stage refused it on its own rule, setup
+-9.10 ps at slow against the -8.79 ps it found, on the same chain sum
+input path; no revision of the top has been written or signed off, and
+the base has to meet those input paths first (run record 030). `signoff run --release` has not been run on the current
 design, and release 1.0 is not declared. Every miss is listed in
 `signoff/pending` with the figures of the run that measured it (runs
 026, 027 and 030). Closure changes to the RTL go in `rtl/` with
@@ -73,7 +77,7 @@ are of the current RTL.
 | Coverage | 90% lines and branches | cluster 100% / 99.5% (run 028), node 100% / 99.1% (run 026) | sign-off coverage check, runs 028, 026 |
 | Mutants | 26 of 30, 14 of 20 | cluster 29 of 30 and 18 of 20 (run 028), node 30 of 30 and 18 of 20 (run 026); survivors 8, 98, 107 (cluster) and 91, 93 (node) cannot change a cluster output under legal inputs (run records 025, 026) | sign-off mutants check, runs 028, 026 |
 | AXI reset release | no 943 ps `clk_axi` cycle once the AXI block is out of reset | 10 of 10 cases pass; the previous wiring fails 5 | `make axi-release`, run 026 |
-| ECO revision (10 ps hold, 140 ps transition) | met | node: SIGNOFF OPEN on the run 026 base, setup +25.3 ps, hold +9.3 ps with 10 ps of hold uncertainty, 1.01% of cells changed, frozen check passed; transition over 140 ps on seven clock pins of the frozen base tree (up to 0.184 ns at FF) and two data pins (0.144 and 0.141 ns at SS), listed; top: the ECO of run 023 (previous RTL) changed 1,363 instances and then 205, both routes clean, but left hold -0.76 ps at FF and setup -52.75 ps at SS on the chain hop, so no revision was written and none is signed off | runs 027, 023 |
+| ECO revision (10 ps hold, 140 ps transition) | met | node: SIGNOFF OPEN on the run 026 base (made again in run 030 with the same figures), setup +25.3 ps, hold +9.3 ps with 10 ps of hold uncertainty, 1.01% of cells changed, frozen check passed; transition over 140 ps on seven clock pins of the frozen base tree (up to 0.184 ns at FF) and two data pins (0.144 and 0.141 ns at SS), listed; top: the ECO of run 030 changed 1,141 instances (2.21%) and then 152, both routes clean, hold +1.0 ps at fast and above in every session, but its fix stage refused the revision at setup -9.10 ps at SS (-8.79 ps before it), so none is written or signed off | runs 027, 030 |
 
 ## Layout of the repository
 
