@@ -12,6 +12,14 @@ RTL, constraint or base flow script changed; the ECO stage of the top
 gained a port buffer (below), and the project gained one check of its
 own (``make register-merge``).
 
+CI trials
+=========
+
+Clones ran ``.ci/run`` with ``CI=true`` and an empty HOME: 7d3c978 on
+three cores beside the top's ECO, exit 0 in 24 min 5 s; ee81b1f on eight
+cores beside the top's second sign-off run, exit 0 in 18 min 33 s. The
+commits after ee81b1f change the run records and the README only.
+
 Top sign-off
 ============
 
@@ -100,7 +108,14 @@ epoch, on an unknown name and on a missing file. ``signoff run
 signoff/prec_cluster.toml --only rtl --out
 build/signoff_split/prec_cluster_rtl`` then read the group as open.
 The synthesised and final netlists agree (the equiv check), and the gate
-simulation passes. Whether the RTL should hold the epoch once was not
+simulation passes. A second ``signoff run signoff/prec_cluster.toml
+--record -j 7`` on the committed rows (commit 87a385b, 56 min) then read
+the whole top::
+
+    SIGNOFF OPEN prec_cluster (not signed off): 24 passed; open: equiv,
+    rtl, slack, electrical, levels
+
+with the same figures. Whether the RTL should hold the epoch once was not
 decided here: it would be an RTL change after the freeze.
 
 Top: own checks on this layout
